@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was corrected before the specification was written. A second set of
+cases came later from a reading of the plan against the requirements.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the AXI clock divided inside the block, a divider that leaves
+       reset on the other core edge puts the hub's launch and our capture one
+       core cycle apart: 740.74 - 800 - 22 = -81 ps.
+     - high
+     - ``axi_clk`` enters on its own north port from the chip's divider; the
+       SDC puts its edges on ``core_clk``'s. The block has no divider.
+     - Sign-off timing of the AXI ports against ``axi_clk`` in both modes;
+       the testbench drives ``axi_clk`` rising with ``core_clk``.
+   * - R2
+     - The slip band ignored the read-ahead and the synchronized pointer's
+       age, so a prefetch could meet a write at the empty end and the writer
+       could overwrite a row before it is read at the full end.
+     - high
+     - The band is measured from the furthest row requested and allows
+       2.7 ns of pointer age: a lane runs only while 4 <= W - rn <= 60 rows
+       (``doc/plan.rst``, Start and slip).
+     - Testbench runs ``slip_full`` and ``slip_empty``; the bench assertion
+       that no read row equals the row being written.
+   * - R3
+     - An ADC reset alone was seen by the core only through the occupancy
+       band; a half-changed pointer could restart the lane on stale rows
+       with valid high.
+     - high
+     - The lane synchronizes its ADC reset state into the core domain; while
+       it is set the lane is OFF, ignores the pointer and leaves the tracker,
+       and it restarts four cycles after the release.
+     - Testbench run ``adc_reset``.
+   * - R4
+     - An internal divider stopped or ran at core rate during a core reset,
+       so a registered read response could repeat and the phase after
+       release was random.
+     - high
+     - As R1: the AXI domain has its own clock and reset.
+     - Testbench runs ``core_reset`` and ``axi_reset``, each with an access in
+       the first cycle after release.
+   * - R5
+     - M5 straps only over the macros left a 167 um run of rails that drops
+       about 13% of the supply.
+     - high
+     - M5 straps at about 10 um pitch across the whole lane, which are also
+       its power pins.
+     - Sign-off ``ir`` at the lane (1.0%) and at the top (2.0%).
+   * - R6
+     - The common-mode path into each lane's ratio is 12 or more cycles long,
+       against the 8-cycle limit.
+     - medium
+     - The limit holds on the lane's own occupancy-to-ratio path (seven
+       cycles). The tracker takes the integral terms and forms a slower outer
+       loop whose latency and stability are stated in the specification.
+     - The bench's cycle-exact model with the seven-cycle loop;
+       ``model/loop.py``; testbench run ``tracker``.
+   * - R7
+     - ``TAPS`` chosen for cell count could add taps only for size.
+     - medium
+     - No change: a tap is function (interpolation accuracy), and the model
+       reports the error of the value chosen.
+     - Trial synthesis record in ``runs/``; ``model/loop.py``.
+   * - R8
+     - ASAP7 has no scan flop with an asynchronous reset.
+     - low
+     - Only the reset synchronizers stay off the chains; ``test_mode``
+       releases their outputs.
+     - Scan shift simulation; four-state reset check.
+   * - R9
+     - A synchronized reset released in the north band was used across the
+       die, so regions left reset on different cycles.
+     - low
+     - Each region of the top synchronizes its own resets.
+     - Testbench run ``reset_min``.
+   * - R10
+     - The throughput figure measured the stimulus.
+     - low
+     - The workload runs the ADC clocks at offsets from 0 to +600 ppm, prints
+       each lane's output rate and locked ratio, and compares every output
+       sample with the model.
+     - Testbench run ``workload`` and the goal on ``bench_lane_msps``.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The ``core_clk`` and ``axi_clk`` ports had no skew limit. With
+       ``axi_clk`` 30 ps late, a status path repaired to 5 ps of hold slack
+       fails by 17 ps, and the block still signs off.
+     - high
+     - The integration notes give a maximum skew of 20 ps between the two
+       ports, and the SDC adds it to the setup and hold uncertainty between
+       the two clocks, in both directions and at both corners.
+     - Sign-off timing of the paths between ``core_clk`` and ``axi_clk``.
+   * - S2
+     - Recentering after an empty-end slip sent already delivered samples
+       again with valid high, and a stopped ADC clock repeated them forever.
+     - high
+     - At the empty end the lane keeps its read row, moves two rows on, holds
+       valid low and leaves the tracker until new writes bring the buffer to
+       the setpoint. Only the full end jumps to the setpoint.
+     - Testbench run ``slip_empty``.
+   * - S3
+     - A writable proportional gain could make the common-mode loop unstable
+       (it needs 20 kp > kc) while each lane stays stable.
+     - medium
+     - The register bank clamps kp to 17..21, ki to 4..9 and the tracker's
+       shift to 7..12, which keeps kc at most a tenth of 20 kp.
+     - ``model/loop.py`` at the corners of the ranges; testbench run ``axi``
+       (clamps).

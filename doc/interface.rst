@@ -1,0 +1,405 @@
+TROMSO-ASRC interface
+=====================
+
+This document gives what is seen at the ports and registers of the top
+``asrc`` and of the lane partition ``asrc_lane``. The behaviour behind them
+is in ``doc/plan.rst``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``adcN_clk`` (N = 0 to 7)
+     - in
+     - 1
+     - own
+     - west
+     - lane N recovered ADC clock, 830.08 MHz nominal
+   * - ``adcN_data``
+     - in
+     - 192
+     - ``adcN_clk``
+     - west
+     - lane N beat of 32 samples, sampled on every rising edge
+   * - ``eqN_data``
+     - out
+     - 120
+     - ``core_clk``
+     - east
+     - lane N output, 20 samples; zero while ``eqN_valid`` is low
+   * - ``eqN_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - lane N output word valid
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.35 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 675 MHz, rising with ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core-domain reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - AXI-domain reset, active low
+   * - ``adcN_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - lane N ADC-domain reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - north
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``axi_clk``
+     - north
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     - 1, 1, 2
+     - ``axi_clk``
+     - north
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - north
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``axi_clk``
+     - north
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable; also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - holds every reset synchronizer's output released
+   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+     - in, out
+     - 34
+     - per chain
+     - south
+     - chain 4N to 4N + 2: lane N core domain; 4N + 3: lane N ADC domain;
+       32: top core domain; 33: top AXI domain
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``adc_clk``
+     - in
+     - 1
+     -
+     - west
+     - recovered ADC clock
+   * - ``adc_data``
+     - in
+     - 192
+     - ``adc_clk``
+     - west
+     - beat from the top's capture register
+   * - ``eq_data``, ``eq_valid``
+     - out
+     - 120, 1
+     - ``core_clk``
+     - east
+     - output word and valid, from the lane's output register
+   * - ``core_clk``, ``core_rst_n``, ``adc_rst_n``
+     - in
+     - 1 each
+     -
+     - north
+     - clock and raw resets; the lane synchronizes both resets
+   * - ``cfg_enable``, ``cfg_loop_enable``
+     - in
+     - 1 each
+     - ``core_clk``
+     - north
+     - lane settings, registered at the lane's input
+   * - ``cfg_kp[4:0]``, ``cfg_ki[4:0]``
+     - in
+     - 5 each
+     - ``core_clk``
+     - north
+     - loop gain shifts, already clamped by the bank
+   * - ``cfg_setpoint[10:0]``
+     - in
+     - 11
+     - ``core_clk``
+     - north
+     - occupancy setpoint in samples, already clamped by the bank
+   * - ``cfg_ratio_nom[31:0]``
+     - in
+     - 32
+     - ``core_clk``
+     - north
+     - nominal ratio R_nom
+   * - ``sts_running``, ``sts_locked``, ``sts_adc_reset``
+     - out
+     - 1 each
+     - ``core_clk``
+     - north
+     - state RUN, lock, core side sees the ADC side in reset
+   * - ``sts_occupancy[12:0]``
+     - out
+     - 13
+     - ``core_clk``
+     - north
+     - signed occupancy ``occ`` in samples
+   * - ``sts_ratio[31:0]``
+     - out
+     - 32
+     - ``core_clk``
+     - north
+     - ratio word R
+   * - ``sts_slip_count[15:0]``
+     - out
+     - 16
+     - ``core_clk``
+     - north
+     - slips since the lane's core reset, saturating
+   * - ``cm_integ[27:0]``, ``cm_eligible``
+     - out
+     - 28, 1
+     - ``core_clk``
+     - north
+     - integral I and tracker eligibility
+   * - ``cm_corr[27:0]``
+     - in
+     - 28
+     - ``core_clk``
+     - north
+     - common-mode correction, registered at the lane's input
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - north
+     - test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 4 each
+     - per chain
+     - north
+     - chains 0 to 2 core domain, chain 3 ADC domain
+
+Register map
+------------
+
+Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
+read as zero and ignore writes. A write honours ``s_axi_wstrb`` byte by byte.
+Fields marked "clamped" take the nearest value of their range when a value
+outside it is written, and read back the clamped value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:0] 0x41535243
+   * - 0x004
+     - ``CM_CTRL``
+     - RW
+     - [0] ``enable`` (0); [11:8] ``cm_shift``, clamped to 7 to 12 (8)
+   * - 0x008
+     - ``CM_CORR``
+     - RO
+     - [31:0] cm_corr, sign-extended
+   * - 0x00C
+     - ``SUMMARY``
+     - RO
+     - [7:0] lane running; [15:8] lane locked; [23:16] lane ADC reset seen
+   * - 0x100 + 0x20 N
+     - ``LANE_CTRL``
+     - RW
+     - [0] ``enable`` (0); [1] ``loop_enable`` (1); [12:8] ``kp``, clamped to
+       17 to 21 (19); [20:16] ``ki``, clamped to 4 to 9 (9)
+   * - 0x104 + 0x20 N
+     - ``LANE_SETPOINT``
+     - RW
+     - [10:0] setpoint in samples, clamped to 256 to 1,792 (1,024)
+   * - 0x108 + 0x20 N
+     - ``LANE_RATIO_NOM``
+     - RW
+     - [31:0] R_nom (0x7DED097B)
+   * - 0x10C + 0x20 N
+     - ``LANE_STATUS``
+     - RO
+     - [0] running; [1] locked; [2] ADC reset seen; [28:16] occupancy, signed
+   * - 0x110 + 0x20 N
+     - ``LANE_RATIO``
+     - RO
+     - [31:0] R
+   * - 0x114 + 0x20 N
+     - ``LANE_INTEGRAL``
+     - RO
+     - [31:0] I, sign-extended
+   * - 0x118 + 0x20 N
+     - ``LANE_SLIPS``
+     - RO
+     - [15:0] slip count
+
+Any other address answers ``SLVERR`` (2'b10), writes nothing and reads zero.
+Every mapped address answers ``OKAY``, including a write to a read-only
+register, which changes nothing.
+
+Access rules
+------------
+
+- The slave handles one request at a time, in the order accepted. It takes
+  a write once both its address and its data have been accepted.
+- When a write and a read are both waiting in the same cycle, the write goes
+  first, and the read returns the value after the write. This also decides a
+  read and a write of one register in the same cycle.
+- A read returns the status as the bank held it a few core cycles before; the
+  delay is fixed (Latencies below).
+- A write to a lane's settings while that lane or the core domain is in reset
+  is accepted and stored. The lane uses the stored value once it leaves reset.
+- While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low; they fall
+  as soon as the reset is asserted, without waiting for a clock edge. A request
+  presented in the first ``axi_clk`` cycle after the release is accepted in
+  that cycle or later, and completes normally.
+- While ``core_rst_n`` is low the AXI side keeps working, and status reads
+  show every lane in OFF (``doc/plan.rst``, Resets) once the reset has passed
+  the status pipeline.
+- In the buffer, a read and a write never address one row in the same cycle
+  while a lane runs (``doc/plan.rst``, Start and slip). While a lane is not
+  running its reads are not used.
+
+Latencies
+---------
+
+All in rising edges of ``core_clk``, which also carries every ``axi_clk`` edge.
+The top's figures are for four register stages each way in the request and
+response link (S = 4). An idle slave is one with no request outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Latency
+   * - Lane: ``cfg_*`` and ``cm_corr`` at the lane's ports to its input
+       registers, which the lane's logic uses in the next cycle
+     - 1
+   * - Lane: ``cm_corr`` at the lane's port to its ``sum`` register
+     - 2
+   * - Lane: ``wr_gray`` to R (``ws1``, ``ws2``, W, err, P, sum, R), and to
+       R27 and S
+     - 7, and 8
+   * - Lane: beat issued in a RUN cycle to ``eq_valid`` and ``eq_data`` (high
+       in the seventh cycle after the issue cycle)
+     - 7
+   * - Lane: state, I, occ and R to ``sts_running``, ``cm_eligible``,
+       ``cm_integ``, ``sts_occupancy`` and ``sts_ratio`` (copies loaded on the
+       same edge)
+     - 0
+   * - Lane: ``core_rst_n`` released to the lane's release (first cycle in
+       which ``go`` can be high)
+     - 2
+   * - Lane: ``adc_rst_n`` asserted to ``sts_adc_reset`` high and ``go`` low
+     - none (asynchronous)
+   * - Lane: ``adc_rst_n`` released to ``sts_adc_reset`` low
+     - 2
+   * - Lane: ``sts_adc_reset`` low to ``go`` high (state WAIT one edge later)
+     - 4
+   * - Lane: ``adc_rst_n`` released to the write side's release (first write,
+       to row 0, on the next ``adc_clk`` edge)
+     - 2 ``adc_clk`` edges
+   * - Top: write, last of the address and data handshakes to the bank
+       register taking the value (idle slave)
+     - 12 (2S + 4)
+   * - Top: write, the bank register taking the value to ``s_axi_bvalid``
+       rising
+     - 10 (2S + 2)
+   * - Top: write, the lane's cfg input register first holding the new value
+       to ``s_axi_bvalid`` rising (the channel register holds it one edge
+       earlier still)
+     - 8 (2S)
+   * - Top: ``CM_CTRL`` write, the bank register to the tracker's settings
+       register, and a cleared enable to ``cm_corr`` zero in the tracker and at
+       the lanes' ``cm_corr`` ports
+     - 1, 2 and 3
+   * - Top: a lane status output changing on edge e to the bank's copy
+     - first ``axi_clk`` edge at or after e + 2
+   * - Top: read, ``s_axi_arready`` handshake on edge a to ``s_axi_rvalid``
+       rising (idle slave)
+     - 22 (4S + 6)
+   * - Top: read accepted on edge a, the edge after which the returned value
+       stood at the lane status ports, at the lanes' ``cm_corr`` ports, and in
+       the bank's settings
+     - a + 8 (2S), a + 10 and a + 10
+   * - Top: tracker sample edges, where the decimation counter steps from 0 to
+       1, with edge 1 the first edge at which ``core_rst_n`` is high
+     - 3 + 64m
+   * - Top: sample on edge s, edge after which the sampled ``cm_integ`` and
+       ``cm_eligible`` stood at the lane ports (the channel register and the
+       sample register lie between)
+     - s - 2
+   * - Top: sample edge to the new value in the tracker's ``cm_corr`` register
+       and at the lanes' ``cm_corr`` ports, using ``cm_shift`` as the bank held
+       it after edge s + 17; a cleared enable zeroes the register on every edge
+     - 20 and 21
+   * - Top: lane ``eq_valid`` and ``eq_data`` to ``eqN_valid`` and
+       ``eqN_data`` (launch register)
+     - 1
+   * - Top: ``axi_rst_n`` asserted to ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+     - none (asynchronous)
+   * - Top: ``axi_rst_n`` released to the three ready outputs high
+     - after the third ``axi_clk`` edge at which ``axi_rst_n`` is high
+   * - Top: ``core_rst_n`` asserted to ``eqN_valid`` and ``eqN_data`` zero and
+       the tracker cleared
+     - first edge at which ``core_rst_n`` is low

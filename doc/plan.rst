@@ -1,0 +1,460 @@
+TROMSO-ASRC specification
+=========================
+
+TROMSO-ASRC is the receive-sample resampler of one side of an octal 50G PAM4
+retimer. Eight identical lane partitions (``asrc_lane``, instances ``u_lane0``
+to ``u_lane7``) sit under a shared top (``asrc``). Each lane takes 32 six-bit
+ADC samples per beat on its own recovered clock, buffers them across into the
+core clock domain, and resamples them under a proportional-plus-integral loop
+that holds its elastic buffer near a setpoint. It delivers 20 samples per core
+cycle to the equalizer on the east edge. The top holds the AXI4-Lite register
+bank, the common-mode tracker, the port pipelines, the reset synchronizers of
+its own regions and the test control.
+
+The implementation is in ASAP7 at a 1.35 GHz core clock. Ports and registers
+are in ``doc/interface.rst``; this document gives the behaviour, the formats,
+the timing and the floorplan that they rest on.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (hold / setup)
+   * - ``core_clk``
+     - north port
+     - 740.74 ps (1.35 GHz)
+     - 8 / 22 ps
+   * - ``axi_clk``
+     - north port, from the chip's divider that also clocks the control hub;
+       rising edges on every other rising edge of ``core_clk``
+     - 1481.48 ps (675 MHz)
+     - 8 / 22 ps
+   * - ``adc0_clk`` to ``adc7_clk`` (``adc_clk`` in a lane)
+     - west ports, one per lane, asynchronous to the core and to each other
+     - 1204.70 ps (830.08 MHz), up to +600 ppm faster in operation
+     - 8 / 30 ps
+
+The block has no clock divider. ``axi_clk`` is declared in the constraints
+with its edges on those of ``core_clk``, so paths between the two domains are
+timed as synchronous paths. The integration notes give the skew that the chip
+must hold between the two ports.
+
+There are two modes. In ``func`` every clock runs at its own rate. In
+``shift`` (scan shift) every clock port is driven at 4.0 ns, ``scan_en`` and
+``test_mode`` are high, and the chains shift.
+
+Sample and word formats
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC and output sample
+     - 6-bit two's complement, -32 to +31
+   * - ADC beat, ``adc_data[191:0]``
+     - sample k (0 to 31) on bits 6k+5 to 6k; sample 0 is the earliest
+   * - Output word, ``eq_data[119:0]``
+     - slot j (0 to 19) on bits 6j+5 to 6j; slot 0 is the earliest
+   * - Ratio word R
+     - unsigned 1.31: input samples per output sample
+   * - NCO accumulator A
+     - unsigned 5.27: position inside the current 32-sample row
+   * - Step S
+     - unsigned 5.27, S = 20 x R27, where R27 = R >> 4 (R truncated to 27
+       fraction bits)
+   * - Occupancy error, ``err``
+     - signed 11 bits, samples
+   * - Integral I
+     - signed 28 bits, units of 2^-31 in ratio, saturated to
+       [-2^27, 2^27 - 1]
+   * - Common-mode correction ``cm_corr``
+     - signed 28 bits, units of 2^-31 in ratio, saturated to
+       [-2^27, 2^27 - 1]
+   * - Interpolator coefficient
+     - signed 8 bits, unity = 64 (2.6 format)
+
+Lane datapath
+-------------
+
+Write side
+~~~~~~~~~~
+
+The top's capture register samples ``adcN_data`` on each rising edge of
+``adcN_clk`` and drives the lane's ``adc_data``. The lane registers the beat
+once more (``din``) and writes it into one row of the buffer on the next edge.
+The buffer is three ``fakeregfile_64x64`` two-clock register files behind the
+wrapper ``asrc_sram_64x64``, 64 bits each, so one row holds one beat of 32
+samples and the buffer holds 64 rows (2,048 samples).
+
+The write row counter ``wr_ptr`` has seven bits, six of row address and a
+wrap bit. The write side never stalls. Writes count from zero after each
+release of the ADC-side reset, so row ``k mod 64`` holds the k-th beat written
+since that release, and the port beat sampled by the capture register on edge
+e is written on edge e + 2.
+
+``wr_gray`` is the Gray code of ``wr_ptr`` and is registered on ``adc_clk``.
+It is loaded from the incremented count on the same edge as ``wr_ptr``, so the
+two always agree and a row shows in ``wr_gray`` from the edge that writes it.
+It is the only signal of the write side that the core side reads, apart from
+the ADC reset state.
+
+Read side
+~~~~~~~~~
+
+The read side runs on ``core_clk``. Its state is the read row ``rn`` (seven
+bits, in the same space as ``wr_ptr``) and the NCO accumulator ``A``. Each
+cycle in which the lane is running issues one output beat. A beat is defined
+by ``rn``, ``A`` and ``R27`` of that cycle.
+
+Slot j (0 to 19) of the beat lies at the position
+
+   P(j) = 32 x rn + (A + j x R27) / 2^27
+
+in samples, counted from the first sample of row 0. Its integer part is
+n(j) = floor(P(j)) and its phase is ph(j), bits 26 to 22 of the fraction of
+A + j x R27 (the top five fraction bits, truncated). With taps t = 0 to
+TAPS - 1 and first tap offset f = -floor((TAPS - 1) / 2), the slot's output is
+
+   y(j) = sat6( (sum over t of c[ph(j)][t] x x[n(j) + f + t] + 32) >>> 6 )
+
+where x[m] is the m-th buffered sample, ``>>>`` is an arithmetic shift (floor),
+and sat6 saturates to -32..+31. For ``TAPS`` = 6 the taps are n - 2 to n + 3.
+Samples before the first sample of the start row of a run (see Start and
+slip) read as zero.
+
+After each beat, A becomes (A + S) mod 2^32 and ``rn`` advances by one when
+the sum carries. S is below 21.06, so ``rn`` advances at most once per cycle.
+
+Window aligner. Rows are prefetched into a window of the previous, current
+and next rows; the buffer read of the row after next is in flight. A barrel
+shift by the integer part of A gives base-aligned samples. For R in the clamp
+range below, floor(P(j)) - floor(A / 2^27) - j - 32 x rn is -1, 0 or +1, so
+each slot selects its taps with a three-way select.
+
+Coefficients. The table has 32 phases by ``TAPS`` coefficients. It is
+generated by ``model/gen_coeffs.py`` into ``rtl/asrc_coeff_rom.sv`` for every
+value of ``TAPS`` from 3 to 8, and the lane selects the one it is built with.
+Each phase is a windowed-sinc fractional-delay filter at delay ph/32,
+quantized so that its coefficients sum to exactly 64.
+
+The sinc is weighted by a Kaiser window (beta 1.5) centred on the
+interpolation point, with a half-width of ceil(TAPS / 2) samples. Each phase
+is rounded to units of 1/64, and the rounding residue is added one unit at a
+time to the largest taps. For ``TAPS`` = 6 the output differs from the ideal
+value at the exact slot position by 0.90 LSB rms (SNR 19.0 dB) for a
+band-limited signal up to 0.45 of the sample rate at 8 LSB rms, and by
+0.72 LSB rms (SNR 27.4 dB) for a tone at 0.25 of the sample rate and 24 LSB
+amplitude (from ``model/loop.py``). Most of it is the six-tap filter's own
+error near the band edge (0.78 LSB rms), and the truncated phase adds a mean
+delay of 1/64 sample.
+
+Output. ``eq_data`` carries 20 samples with ``eq_valid`` high for each beat,
+in beat order, a fixed number of core cycles after the beat is issued
+(``doc/interface.rst``, Latencies). While ``eq_valid`` is low, ``eq_data`` is
+zero. A beat that has been issued is delivered even if ``go`` falls behind it,
+but a core reset drops the beats in flight.
+
+Loop
+~~~~
+
+All loop registers are in the core domain and update on each rising edge of
+``core_clk``. The path from the write pointer register to a new ratio word is
+seven core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Next value
+   * - 1
+     - ``ws1``
+     - ``wr_gray``
+   * - 2
+     - ``ws2``
+     - ``ws1``
+   * - 3
+     - ``W``
+     - binary of ``ws2``
+   * - 4
+     - ``err``, ``occ``
+     - occ = 32 x ((W - rn) mod 128) - floor(A / 2^27);
+       err = sat11(occ - setpoint)
+   * - 5
+     - ``P``, ``I``
+     - P = err x 2^kp; I = sat28(I + err x 2^ki) while running with the loop
+       enabled, else held
+   * - 6
+     - ``sum``
+     - R_nom + P + I + cm_corr
+   * - 7
+     - ``R``
+     - sum clamped to [R_MIN, R_MAX]
+   * - 8
+     - ``R27``, ``S``
+     - R27 = R >> 4; S = 20 x R27
+
+``rn`` and ``A`` in cycle 4 are the values of the same cycle. The NCO adds the
+S of the current cycle. The limit of eight core cycles from the write pointer
+register to a new R is met with one cycle in hand; the testbench checks it by
+comparing every output sample with a model that has exactly this latency, and
+the lane holds an assertion on it.
+
+With the loop disabled (``loop_enable`` low), P, I and cm_corr are taken as
+zero and R = clamp(R_nom). I is cleared at every edge at which ``go`` is low,
+so it is zero in OFF, and it is held in WAIT and PRIME. It is updated at an
+edge when the state before that edge is RUN and ``loop_enable`` is high, the
+slip cycle included. A core reset clears I but none of the other loop
+registers (W, occ, err, P, sum, R, R27, S), which follow the table in every
+cycle, also while the reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Reason
+   * - R_nom reset value
+     - 0x7DED097B (0.9837963)
+     - 26.5625 / 27.0
+   * - R_MIN
+     - 0x79435E60 (0.9473684)
+     - R27 at least ceil(18 x 2^27 / 19), below which slot 19 at A = 0 needs a
+       select of -2
+   * - R_MAX
+     - 0x86BCA1AE (1.0526316)
+     - R27 at most floor(20 x 2^27 / 19), above which slot 19 needs a select
+       of +2
+   * - kp (proportional shift)
+     - 17 to 21, reset 19
+     - ratio per sample of error is 2^(kp - 31)
+   * - ki (integral shift)
+     - 4 to 9, reset 9
+     - ratio per sample of error per cycle is 2^(ki - 31)
+
+The register bank clamps writes of kp and ki to these ranges, so the lane's
+own loop and the common-mode loop stay stable at every setting that software
+can reach. ``model/loop.py`` checks the corners of the ranges.
+
+Start and slip
+~~~~~~~~~~~~~~
+
+The read side has four states: OFF, WAIT, PRIME and RUN. The lane is
+``go`` when its ``enable`` setting is set, its core reset is released and the
+core side sees the ADC side out of reset.
+
+- Any state goes to OFF when ``go`` is low. In OFF, ``rn`` follows ``W``, A
+  is zero and I is zero.
+- OFF goes to WAIT when ``go`` is high, with ``rn`` = W and A = 0.
+- WAIT goes to PRIME when 32 x ((W - rn) mod 128) >= setpoint.
+- PRIME lasts four cycles and loads the window, then goes to RUN. The previous
+  row of the window is zero at the start of RUN.
+- RUN issues one beat per cycle. If (W - rn) mod 128 < 4 (empty end), the lane
+  declares a slip: ``rn`` advances by 2, A = 0, and the state goes to WAIT. If
+  (W - rn) mod 128 > 60 (full end), the lane declares a slip: ``rn`` =
+  W - ceil(setpoint / 32), A = 0, and the state goes to WAIT, which passes to
+  PRIME in the next cycle. Each slip adds one to the slip count, which
+  saturates at 65,535. No beat is issued in a cycle that declares a slip.
+- No beat is issued and no slip is declared in a cycle in which ``go`` is
+  low, whatever the state.
+
+The slip band. Rows ``rn`` and ``rn + 1`` are in the window and row
+``rn + 2`` is the furthest row requested. The write pointer that the core
+sees is older than the true one by up to two core cycles and one ADC cycle
+(2.7 ns, three beats at +600 ppm). At the empty end a run needs rows up to
+``rn + 2`` written before it reads them: W - rn >= 4 leaves one row in hand.
+At the full end the writer must not reach the row that is read next: the true
+writer position is at most W + 3, and W - rn <= 60 keeps it at least one row
+away from ``rn + 2`` + 64. So no read meets a write on one row of a
+two-clock macro while the lane runs, and the testbench asserts it.
+
+At the empty end the lane waits for new data instead of rewinding, so no
+sample is sent twice. It restarts two rows ahead because parts of rows
+``rn`` and ``rn + 1`` have already been delivered. At the full end it jumps
+to the setpoint.
+
+Lock. ``locked`` is set once the lane has been in RUN with the magnitude of err below 64 for
+1,024 consecutive cycles, and cleared in the first cycle that breaks either
+condition. It is a register, so it rises at the edge that ends the 1,024th
+such cycle and falls at the edge that ends the first cycle that breaks them.
+
+Common-mode tracker
+-------------------
+
+Each lane offers its integral I (``cm_integ``) and ``cm_eligible``, which is
+high while the lane runs with its loop enabled. The tracker sits in the
+middle channel of the top. Every 64 core cycles it takes the eligible lanes'
+integral terms, and with n eligible lanes (n > 0) it updates
+
+   cm_corr = sat28(cm_corr + ((sum of eligible I) x RECIP[n]) >>> (15 + cm_shift))
+
+with RECIP[n] = round(2^15 / n). With no eligible lane it holds. With the
+tracker disabled, cm_corr is zero. cm_shift is 7 to 12 (reset 8), clamped by
+the register bank. The correction reaches every lane's ``sum`` stage; its
+latency from the lanes' I registers to their ``sum`` registers is given in
+``doc/interface.rst``. In the RTL a sampled I reaches the ``sum`` registers
+25 core cycles later (23 to the lanes' ``cm_corr`` ports, then the lane's
+input register and ``sum`` stage).
+
+The tracker is a slower outer loop around the lanes' integrators. With kp,
+ki and cm_shift as above its gain per core cycle, 2^-(cm_shift)/64, is at most
+a tenth of 20 x 2^(17 - 31), which keeps the common mode stable (see
+``model/loop.py``).
+
+The model confirms this at every setting in range, with a tracker latency of
+12 cycles. The largest pole magnitude over one tracker period is 0.99976, at
+kp 21, ki 4 and cm_shift 7, where the least damped common-mode pair has a
+damping ratio of 0.12 and settles in about 264,000 cycles. The latency can
+grow to several hundred cycles with little change. A lane's own loop is least
+damped (0.27) at kp 17 and ki 9. At the default settings a lane locks 1,172 to
+1,224 core cycles after ``go`` at 0 and +600 ppm, and a frequency step of
+600 ppm moves the occupancy error by less than 2 samples without losing lock
+(from ``model/loop.py``).
+
+Resets
+------
+
+Resets are active low, asserted asynchronously and released synchronously.
+Each domain has its own reset, and each region of the top synchronizes the
+resets that it uses. Functional registers take synchronous resets, because
+the kit's scan flip-flops have none. Only the reset synchronizers keep an
+asynchronous clear; ``test_mode`` holds their outputs released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``core_rst_n``
+     - every lane's read side, the tracker, the core-domain port pipelines
+     - 16 ``core_clk`` cycles
+   * - ``axi_rst_n``
+     - the AXI4-Lite slave, the request and response link, the register bank
+     - 16 ``axi_clk`` cycles
+   * - ``adcN_rst_n``
+     - lane N's write side
+     - 16 ``adcN_clk`` cycles
+
+A reset of one domain alone:
+
+- ``core_rst_n``: every lane goes to OFF, ``eq_valid`` is low, and the
+  tracker clears. The register bank keeps its settings. While the reset is
+  held, status reads show every lane in OFF: running and locked low, the slip
+  count and integral zero, and the ratio and occupancy that the loop computes
+  in OFF.
+- ``axi_rst_n``: the slave drops ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` as soon as the reset is asserted, drops any response, and
+  the settings return to their
+  reset values, which the lanes then use.
+- ``adcN_rst_n``: lane N's write pointer returns to zero. The core side of
+  that lane sees the ADC reset state through a reset synchronizer of its
+  own on ``core_clk``, cleared by ``adcN_rst_n`` itself, so ``go`` falls as
+  soon as the reset is asserted, even with ``adcN_clk`` stopped. The lane goes
+  to OFF, ignoring the write pointer, and leaves the tracker. Four core cycles after
+  it sees the release it restarts as after its own reset. Other lanes and
+  cm_corr are not disturbed beyond the lane's absence from the tracker.
+
+Scan
+----
+
+Scan chains are built per clock domain. Each lane has three core-domain
+chains and one ADC-domain chain; the ADC chain continues through the top's
+capture registers of that lane. The top adds one core-domain chain and one
+AXI-domain chain. Every clock gate takes ``scan_en`` on its test enable. Only
+the reset synchronizers' flip-flops are left off the chains.
+
+Partition budgets
+-----------------
+
+Every functional port of a lane meets a register of the top beside the lane's
+edge. ``adc_data`` comes from the ADC capture register in the west column,
+``eq_data`` and ``eq_valid`` go to the equalizer launch register in the east
+column, and the settings, status and common-mode ports meet the channel
+pipeline registers beside the north edge. Each such path from register to
+register is split between the two levels. Delays count from the mean clock
+arrival at the lane's own port registers, as they do at the top.
+
+We estimate each level's own part at the slow corner from the kit's SS LVT
+Liberty (SDFHx1 clock to output 50 ps, BUFx2 27 to 32 ps at 2 to 4 fF, setup
+29 ps), with the 5% derate and 30 ps of skew between the top's tree and the
+lane's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Part outside the lane
+     - Part inside the lane
+   * - Into the lane
+     - launch register 55 ps, driver and channel wire 35 ps, skew 30 ps:
+       120 ps
+     - port buffer 30 ps, route to the first register 60 ps, setup 30 ps:
+       120 ps
+   * - Out of the lane
+     - channel wire and buffer 40 ps, setup 30 ps, skew 30 ps: 100 ps
+     - clock to output 55 ps, fanout and route 60 ps, port buffer 30 ps:
+       145 ps
+
+At 740.74 ps less 22 ps of uncertainty, about 475 ps are left beyond the two
+parts. Half of that to each level puts the outside part at 46 to 49% of the
+period. We round it up to half of the period for every functional port, on
+both clocks. That leaves the lane at least 200 ps of margin on the core clock
+and 450 ps on the ADC clock, and the top at least 250 ps.
+
+Scan ports are different. Chains 4N to 4N + 3 of the top enter lane N with
+no register between, so the outside part is the top port's own quarter of the
+period, about 250 ps of buffered wire from the south edge to the farthest lane
+(about 500 um), and 30 ps of skew. Against about 100 ps inside, half of the
+rest gives 73% of the period for a core chain in ``func``, 69% for the ADC
+chain and 65% in ``shift``. We use 70% in every mode. The core chains are
+then the tightest case, with about 50 ps of margin at the top and 100 ps in
+the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Clock
+     - Maximum delay
+     - Minimum delay
+   * - ``cfg_*``, ``cm_corr`` in; ``sts_*``, ``cm_integ``, ``cm_eligible``,
+       ``eq_data``, ``eq_valid`` out
+     - ``core_clk``
+     - 50%: 370.37 ps (``shift`` 2000 ps)
+     - 0
+   * - ``adc_data`` in
+     - ``adc_clk``
+     - 50%: 602.35 ps (``shift`` 2000 ps)
+     - 0
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``core_clk``
+     - 70%: 518.52 ps (``shift`` 2800 ps)
+     - 0
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``adc_clk``
+     - 70%: 843.29 ps (``shift`` 2800 ps)
+     - 0
+
+The minimum delays are zero, so the top's launch register must not change its
+output before the lane's mean clock edge. Where the two trees differ by more
+than the launch register's fastest clock to output, the top repairs hold
+against the lane's timing view. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and
+outputs drive 4 fF, a register of the top and a short channel wire.
+
+The raw resets and, in the layout flow, ``scan_en`` and ``test_mode`` carry
+no budget. They are bounded to one core period (740.74 ps) at each level, from
+the top's port to the lane's pin and from the pin to the lane's synchronizers
+or registers. The two bounds add up to 1.48 ns. For a reset this is far inside
+its minimum length of 16 cycles, and for the test controls it is within the
+3.0 ns that a shift cycle leaves after the quarter taken outside the block.
+
+The top is timed with the lane's own timing views, not with these budgets, so
+a split that one level misses shows up in the top's sign-off.
