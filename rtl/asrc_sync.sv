@@ -1,0 +1,22 @@
+// Two-flop synchronizer into the domain of clock.
+
+module asrc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] sync_first;
+  logic [WIDTH-1:0] sync_second;
+
+  // STAGES
+  always_ff @(posedge clock) begin
+    sync_first <= data_in;
+    sync_second <= sync_first;
+  end
+
+  assign data_out = sync_second;
+
+endmodule
