@@ -1,0 +1,61 @@
+{
+  "top": "asrc",
+  "files": [
+    "rtl/asrc_sync.sv",
+    "rtl/asrc_reset_sync.sv",
+    "rtl/asrc_clock_gate.sv",
+    "rtl/asrc_sram_64x64.sv",
+    "rtl/asrc_coeff_rom.sv",
+    "rtl/asrc_lane_settings.sv",
+    "rtl/asrc_lane_write.sv",
+    "rtl/asrc_lane_loop.sv",
+    "rtl/asrc_lane_read.sv",
+    "rtl/asrc_lane_phase.sv",
+    "rtl/asrc_lane_window.sv",
+    "rtl/asrc_lane_slot.sv",
+    "rtl/asrc_lane_output.sv",
+    "rtl/asrc_lane.sv",
+    "rtl/asrc_adc_capture.sv",
+    "rtl/asrc_channel.sv",
+    "rtl/asrc_eq_launch.sv",
+    "rtl/asrc_test_control.sv",
+    "rtl/asrc_axi_slave.sv",
+    "rtl/asrc_register_link.sv",
+    "rtl/asrc_register_bank.sv",
+    "rtl/asrc_cm_tracker.sv",
+    "rtl/asrc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.74074, "target_ns": 0.74074},
+    {"port": "axi_clk", "period_ns": 1.48148, "target_ns": 1.48148},
+    {"port": "adc0_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc1_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc2_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc3_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc4_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc5_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc6_clk", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "adc7_clk", "period_ns": 1.2047, "target_ns": 1.2047}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": false},
+    {"port": "adc0_rst_n", "active": "low", "sync": false},
+    {"port": "adc1_rst_n", "active": "low", "sync": false},
+    {"port": "adc2_rst_n", "active": "low", "sync": false},
+    {"port": "adc3_rst_n", "active": "low", "sync": false},
+    {"port": "adc4_rst_n", "active": "low", "sync": false},
+    {"port": "adc5_rst_n", "active": "low", "sync": false},
+    {"port": "adc6_rst_n", "active": "low", "sync": false},
+    {"port": "adc7_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/asrc_model.py",
+  "macros": ["asrc_lane", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/asrc/config.mk", "sdc": ["constraints/asrc.sdc"]},
+  "goal": {"figure": "bench_lane_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,36 @@
+{
+  "top": "asrc_lane",
+  "files": [
+    "rtl/asrc_sync.sv",
+    "rtl/asrc_reset_sync.sv",
+    "rtl/asrc_clock_gate.sv",
+    "rtl/asrc_sram_64x64.sv",
+    "rtl/asrc_coeff_rom.sv",
+    "rtl/asrc_lane_settings.sv",
+    "rtl/asrc_lane_write.sv",
+    "rtl/asrc_lane_loop.sv",
+    "rtl/asrc_lane_read.sv",
+    "rtl/asrc_lane_phase.sv",
+    "rtl/asrc_lane_window.sv",
+    "rtl/asrc_lane_slot.sv",
+    "rtl/asrc_lane_output.sv",
+    "rtl/asrc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.74074, "target_ns": 0.74074},
+    {"port": "adc_clk", "period_ns": 1.2047, "target_ns": 1.2047}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "adc_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/asrc_model.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/asrc_lane/config.mk", "sdc": ["constraints/asrc_lane.sdc"]},
+  "goal": {"figure": "bench_lane_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

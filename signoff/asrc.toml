@@ -1,0 +1,51 @@
+include = "signoff/asrc.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/asrc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asrc.sdc"]
+
+# MACROS
+[[macro]]
+name = "asrc_lane"
+lef = "build/asrc_lane/asrc_lane.lef"
+gds = "build/asrc_lane/final.gds"
+lib = { slow = "build/asrc_lane/asrc_lane_slow.lib", typical = "build/asrc_lane/asrc_lane_typical.lib", fast = "build/asrc_lane/asrc_lane_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "adc*_rst_n"]
+modes = ["func"]
+reason = "raw resets, each into the reset synchronizers of the top's regions and of the lanes"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n", "adc*_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode holds every reset synchronizer output released, and the resets are held inactive by the tester"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in layout, and the top's own scan outputs are tied low in the RTL until then"
+
+# LAYOUT
+[files]
+synth = "build/asrc/synth.v"
+def = "build/asrc/final.def"
+gds = "build/asrc/final.gds"
