@@ -27,35 +27,154 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.74074, "target_ns": 0.74074},
-    {"port": "axi_clk", "period_ns": 1.48148, "target_ns": 1.48148},
-    {"port": "adc0_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc1_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc2_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc3_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc4_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc5_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc6_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "adc7_clk", "period_ns": 1.2047, "target_ns": 1.2047}
+    {
+      "port": "core_clk",
+      "period_ns": 0.74074,
+      "target_ns": 0.74074
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.48148,
+      "target_ns": 1.48148
+    },
+    {
+      "port": "adc0_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc1_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc2_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc3_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc4_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc5_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc6_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "adc7_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false},
-    {"port": "adc0_rst_n", "active": "low", "sync": false},
-    {"port": "adc1_rst_n", "active": "low", "sync": false},
-    {"port": "adc2_rst_n", "active": "low", "sync": false},
-    {"port": "adc3_rst_n", "active": "low", "sync": false},
-    {"port": "adc4_rst_n", "active": "low", "sync": false},
-    {"port": "adc5_rst_n", "active": "low", "sync": false},
-    {"port": "adc6_rst_n", "active": "low", "sync": false},
-    {"port": "adc7_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc7_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "asrc_tb",
+    "files": [
+      "tb/asrc_tb_pkg.sv",
+      "tb/asrc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 13,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=adc_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=reset_sweep +seed=3",
+      "+test=slip_full",
+      "+test=slip_empty",
+      "+test=tracker",
+      "+test=registers",
+      "+test=settings_in_reset"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/asrc_model.py",
-  "macros": ["asrc_lane", "fakeregfile_64x64"],
+  "macros": [
+    "asrc_lane",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/asrc/config.mk", "sdc": ["constraints/asrc.sdc"]},
-  "goal": {"figure": "bench_lane_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/asrc/config.mk",
+    "sdc": [
+      "constraints/asrc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -18,19 +18,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.74074, "target_ns": 0.74074},
-    {"port": "adc_clk", "period_ns": 1.2047, "target_ns": 1.2047}
+    {
+      "port": "core_clk",
+      "period_ns": 0.74074,
+      "target_ns": 0.74074
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "adc_rst_n", "active": "low", "sync": false}
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "asrc_tb",
+    "files": [
+      "rtl/asrc_adc_capture.sv",
+      "rtl/asrc_channel.sv",
+      "rtl/asrc_eq_launch.sv",
+      "rtl/asrc_test_control.sv",
+      "rtl/asrc_axi_slave.sv",
+      "rtl/asrc_register_link.sv",
+      "rtl/asrc_register_bank.sv",
+      "rtl/asrc_cm_tracker.sv",
+      "rtl/asrc.sv",
+      "tb/asrc_tb_pkg.sv",
+      "tb/asrc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 13,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/asrc_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/asrc_lane/config.mk", "sdc": ["constraints/asrc_lane.sdc"]},
-  "goal": {"figure": "bench_lane_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/asrc_lane/config.mk",
+    "sdc": [
+      "constraints/asrc_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -55,7 +55,7 @@ module asrc_register_bank (
     .reset_n_sync (reset_n)
   );
 
-  // FIELD HELPERS
+  // FIELD FUNCTIONS
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_word, input logic [31:0] new_word, input logic [3:0] strobe);
     logic [31:0] merged;
