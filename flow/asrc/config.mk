@@ -1,0 +1,58 @@
+export DESIGN_NAME = asrc
+export DESIGN_NICKNAME = asrc
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
+export ADDITIONAL_LEFS = $(LANE_LEF)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB)
+
+# FLOORPLAN
+# Revision B (OUTLINE = B) loses 6% of the die height from the north edge.
+export OUTLINE ?= A
+export SOUTH_BAND = 46.0
+export LANE_CHANNEL = 8.0
+export MIDDLE_CHANNEL = 11.0
+export TRACKER_WIDTH = 64.0
+export SIDE_COLUMN = 5.0
+export NORTH_LOGIC = 10.0
+export NORTH_RESERVE = 0.06
+export KEEPOUT_WIDTH = 0.15
+export KEEPOUT_HEIGHT = 0.08
+export CORRIDOR = 20.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/asrc/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/asrc/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+
+# POWER GRID
+export TOP_STRAP_PITCH = 10.08
+export TOP_STRAP_OFFSET = 2.52
+export TOP_STRAP_WIDTH = 0.312
+export UPPER_STRAP_PITCH = 20.16
+export UPPER_STRAP_WIDTH = 1.6
+export PDN_TCL = $(FLOW_DIR)/asrc/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_fences.tcl
+export DONT_BUFFER_PORTS = 1
+export SKIP_REPORT_METRICS = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

@@ -1,0 +1,112 @@
+FLOW_DIR = $(ROOT)/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# CELLS
+# SLVT is left only to buffers, inverters, NAND, NOR, XOR and the adder cells,
+# which holds it under a quarter of the cells (10.6% of the first lane netlist,
+# 12% with every SLVT cell free); the same list bars it in synthesis and repair.
+SLVT_DONT_USE = A*_ASAP7_75t_SL C*_ASAP7_75t_SL D*_ASAP7_75t_SL HB*_ASAP7_75t_SL O*_ASAP7_75t_SL \
+  S*_ASAP7_75t_SL T*_ASAP7_75t_SL
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(SLVT_DONT_USE)
+
+# LEVELS
+# Each level's stock flow runs under its own build folder; the netlist and
+# constraints are copied into the flow's results as its synthesis stage.
+LANE_WORK = $(BUILD)/asrc_lane
+TOP_WORK = $(BUILD)/asrc
+TOP_B_WORK = $(BUILD)/asrc_b
+LANE_RESULTS = $(LANE_WORK)/results/asap7/asrc_lane/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/asrc/base
+TOP_B_RESULTS = $(TOP_B_WORK)/results/asap7/asrc/base
+
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc_lane/config.mk WORK_HOME=$(LANE_WORK) \
+  LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_WORK) OUTLINE=A \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB)
+TOP_B_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_B_WORK) OUTLINE=B \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB)
+
+# level name, flow command, work folder, results folder, netlist, constraints,
+# picture width, configuration folder
+# A new netlist, constraints file, configuration or hook clears the flow's
+# synthesis stage, so that every later stage is rebuilt.
+define LEVEL_RULES
+$(4)/inputs.stamp: $(5) $(6) $(wildcard $(FLOW_DIR)/$(8)/*) $(wildcard $(FLOW_DIR)/common/*.tcl)
+	mkdir -p $(4)
+	cp -p $(5) $(4)/1_2_yosys.v
+	cp -p $(6) $(4)/1_2_yosys.sdc
+	rm -f $(4)/1_synth.odb $(4)/1_synth.sdc
+	touch $$@
+
+.PHONY: $(1)-floorplan $(1)-place-gp $(1)-place $(1)-report $(1)-image
+$(1)-floorplan: $(4)/2_floorplan.odb
+$(1)-place-gp: $(4)/3_3_place_gp.odb
+$(1)-place: $(4)/3_place.odb
+
+$(4)/2_floorplan.odb: $(4)/inputs.stamp
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc floorplan
+	ODB=$$@ DEF=$(3)/2_floorplan.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
+
+$(4)/3_3_place_gp.odb: $(4)/2_floorplan.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $$@
+	ODB=$$@ DEF=$(3)/3_3_place_gp.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
+
+$(4)/3_place.odb: $(4)/3_3_place_gp.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc place
+	ODB=$$@ DEF=$(3)/3_place.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
+
+$(1)-report: $(4)/3_place.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc run RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed REPORT_STAGE=3_place REPORT_FILE=$(3)/placed_timing.rpt \
+	  CONGESTION_REPORT=$(3)/congestion.rpt > $(3)/report_placed.log 2>&1
+
+# The picture is drawn at 0.05 um a pixel, where cells show, and then scaled
+# down to a small file.
+$(1)-image: $(4)/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$$(IMAGE_LEFS)' IMAGE_DEF=$(3)/3_place.def IMAGE_FILE=$(3)/placed_full.png \
+	  IMAGE_RESOLUTION=0.05 openroad -no_init -threads 1 -exit $(FLOW_DIR)/common/image.tcl > $(3)/image.log 2>&1
+	convert $(3)/placed_full.png -resize $(7)x -colors 32 $(3)/placed.png
+endef
+
+$(eval $(call LEVEL_RULES,lane,$(LANE_FLOW),$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC),1000,asrc_lane))
+$(eval $(call LEVEL_RULES,top,$(TOP_FLOW),$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC),400,asrc))
+$(eval $(call LEVEL_RULES,top-b,$(TOP_B_FLOW),$(TOP_B_WORK),$(TOP_B_RESULTS),$(TOP_NETLIST),$(TOP_SDC),400,asrc))
+
+# LANE ABSTRACT
+# Written from the placed lane, one corner a session, from constraints without
+# the driving cell that the timing view would otherwise count into every arc.
+.PHONY: lane-abstract
+lane-abstract: $(LANE_SLOW_LIB)
+
+$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_RESULTS)/3_place.odb
+	grep -v set_driving_cell $(LANE_RESULTS)/3_place.sdc > $(LANE_RESULTS)/3_place_abstract.sdc
+	for corner in slow typical fast; do \
+	  $(LANE_FLOW) -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc run CORNERS=$$corner \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_STAGE=3_place \
+	    ABSTRACT_SDC=3_place_abstract.sdc ABSTRACT_DIR=$(LANE_VIEWS) > $(LANE_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# PICTURES
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+IMAGE_LEFS = $(CELL_LEFS) $(wildcard $(LANE_LEF))
+
+# FLOORPLAN CHECKS
+.PHONY: lane-check top-check top-b-check
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+lane-check:
+	python3 $(ROOT)/scripts/check_floorplan.py $(LANE_WORK)/3_place.def $(FLOW_DIR)/asrc_lane/config.mk \
+	  $(ROOT)/signoff/asrc_lane.limits.toml A $(CHECK_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	python3 $(ROOT)/scripts/check_utilization.py $(LANE_WORK)/3_place.def 0.54 $(CHECK_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	python3 $(ROOT)/scripts/check_slvt.py $(LANE_WORK)/3_place.def
+
+top-check:
+	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_WORK)/3_place.def $(FLOW_DIR)/asrc/config.mk \
+	  $(ROOT)/signoff/asrc.limits.toml A $(CHECK_LEFS) $(LANE_LEF)
+	python3 $(ROOT)/scripts/check_slvt.py $(TOP_WORK)/3_place.def
+
+top-b-check:
+	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_B_WORK)/3_place.def $(FLOW_DIR)/asrc/config.mk \
+	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --reference $(TOP_WORK)/3_place.def
+	python3 $(ROOT)/scripts/check_slvt.py $(TOP_B_WORK)/3_place.def
