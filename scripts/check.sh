@@ -1,0 +1,50 @@
+#!/bin/bash
+# Runs every check of a landing in order and ends with a count of the passed
+# and failed steps. A step that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-8}
+LOG=build/check
+mkdir -p "$LOG"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$LOG/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 15 "$LOG/$name.log"
+}
+
+# FUNCTION
+step top-function signoff run signoff/asrc.toml --only lock,design,bench,mutants -j "$JOBS" --out build/signoff/ci/asrc
+step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci/asrc_lane
+
+# LANE LAYOUT
+step lane-layout make lane-place lane-report
+step lane-floorplan make lane-check
+step lane-early signoff run signoff/asrc_lane.toml --early build/asrc_lane/3_place.def -j "$JOBS" --out build/signoff/ci/asrc_lane.early
+
+# TOP LAYOUT
+step lane-views make lane-abstract
+step top-layout make top-place top-report
+step top-floorplan make top-check
+step top-early signoff run signoff/asrc.toml --early build/asrc/3_place.def -j "$JOBS" --out build/signoff/ci/asrc.early
+
+# REVISION B
+step top-b-floorplan make top-b-floorplan top-b-check
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
