@@ -334,7 +334,9 @@ asynchronous clear; ``test_mode`` holds their outputs released.
      - Clears
      - Minimum length
    * - ``core_rst_n``
-     - every lane's read side, the tracker, the core-domain port pipelines
+     - every lane's read side, the tracker and the east launch registers;
+       the channel registers carry the cleared values one cycle later, and
+       the settings path keeps the bank's values
      - 16 ``core_clk`` cycles
    * - ``axi_rst_n``
      - the AXI4-Lite slave, the request and response link, the register bank

@@ -43,7 +43,7 @@ step top-floorplan make top-check
 step top-early signoff run signoff/asrc.toml --early build/asrc/3_place.def -j "$JOBS" --out build/signoff/ci/asrc.early
 
 # REVISION B
-step top-b-floorplan make top-b-floorplan top-b-check
+step top-b-layout make top-b-place top-b-check
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -785,11 +785,12 @@ module asrc_tb;
 
   // RESET DRIVERS
   // Pins change in the middle of a cycle, away from every edge that samples them.
+  // Rising edges lie at odd multiples of half a period and falling edges at whole periods. Keep clear of both.
   function automatic bit near_core_edge();
-    real cycle_position;
-    cycle_position = $realtime / core_period_ns;
-    cycle_position = cycle_position - $floor(cycle_position);
-    return cycle_position < 0.05 || cycle_position > 0.95;
+    real half_position;
+    half_position = 2.0 * $realtime / core_period_ns;
+    half_position = half_position - $floor(half_position);
+    return half_position < 0.1 || half_position > 0.9;
   endfunction
 
   task automatic set_core_reset(bit value);

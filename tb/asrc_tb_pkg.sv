@@ -323,7 +323,8 @@ package asrc_tb_pkg;
     bit locked;
     longint beats;
     longint last_position;
-    bit slipped_empty;
+    int empty_slips;
+    int full_slips;
 
     // settings as the lane's input registers hold them
     lane_config_t lane_config;
@@ -579,7 +580,7 @@ package asrc_tb_pkg;
               next_rn = rn + 7'd2;
               next_accumulator = '0;
               next_state = WAIT;
-              slipped_empty = 1'b1;
+              empty_slips++;
               if (slips < SLIP_COUNT_MAX) begin
                 slips++;
               end
@@ -587,6 +588,7 @@ package asrc_tb_pkg;
               next_rn = write_row - 7'((lane_config.setpoint + 31) / 32);
               next_accumulator = '0;
               next_state = WAIT;
+              full_slips++;
               if (slips < SLIP_COUNT_MAX) begin
                 slips++;
               end

@@ -293,6 +293,27 @@
                        valid_beats[n] - others[n], cycles));
       end
     end
+
+    // each lane's ADC reset status, read while that reset is held
+    for (int n = 0; n < LANES; n++) begin
+      set_adc_reset(n, 1'b0);
+      wait_core(ADC_STATE_STAGES + 1);
+      read_register(lane_address(n, OFFSET_STATUS), data);
+      if (data[2:0] !== 3'b100) begin
+        fail($sformatf("LANE_STATUS 0x%08h of lane %0d with its ADC reset held", data, n));
+      end
+      read_register(ADDR_SUMMARY, data);
+      if (data[23:16] !== 8'(1 << n) || data[n] !== 1'b0 || data[8 + n] !== 1'b0) begin
+        fail($sformatf("SUMMARY 0x%08h with the ADC reset of lane %0d held", data, n));
+      end
+      set_adc_reset(n, 1'b1);
+    end
+    wait_running('1, 400);
+    wait_core(OUTPUT_LATENCY + 20);
+    read_register(ADDR_SUMMARY, data);
+    if (data[23:16] !== 8'h00 || data[7:0] !== 8'hFF) begin
+      fail($sformatf("SUMMARY 0x%08h once every lane runs again", data));
+    end
   endtask
 
   // 5. RESETS AT MINIMUM LENGTH, RANDOM START
@@ -419,62 +440,79 @@
     wait_core(100);
   endtask
 
-  // 6. FULL END
+  // 6. FULL END ON EVERY LANE
+  // Lanes 1 and 5 fill through fast ADC clocks at the reset R_nom, the others through a low R_nom.
   task automatic test_slip_full();
-    bit [31:0] data;
     watchdog_ns = 8000.0;
     foreach (adc_ppm[n]) begin
       adc_ppm[n] = 20.0 * n;
     end
     adc_ppm[1] = 3000.0;
+    adc_ppm[5] = 2000.0;
     start_all(1'b0, 8);
-    configure_lane(1, 1'b1, 1'b0, 1792, RATIO_NOM_RESET);
-    configure_lane(4, 1'b1, 1'b0, 1792, 32'h7C00_0000);
-    enable_lanes(8'b1110_1101, 1'b1);
-    for (int k = 0; k < 6000 && (lanes[1].slips < 1 || lanes[4].slips < 3); k++) begin
-      wait_core(1);
-    end
-    if (lanes[1].slips < 1 || lanes[4].slips < 3) begin
-      fail($sformatf("full-end slips: lane 1 %0d, lane 4 %0d", lanes[1].slips, lanes[4].slips));
-    end
-    wait_running(8'b0001_0010, 400);
-    wait_core(100);
-    read_register(lane_address(1, OFFSET_SLIPS), data);
-    read_register(lane_address(4, OFFSET_SLIPS), data);
     for (int n = 0; n < LANES; n++) begin
-      if (n != 1 && n != 4 && lanes[n].slips != 0) begin
-        fail($sformatf("lane %0d slipped", n));
+      configure_lane(n, 1'b1, 1'b0, 1792, (n == 1 || n == 5) ? RATIO_NOM_RESET : 32'h7C00_0000 - 32'h0100_0000 * (n % 3));
+    end
+    wait_slips(1'b0, 2, 6000);
+    check_slips(1'b0, 2);
+  endtask
+
+  // 7. EMPTY END ON EVERY LANE
+  // Lanes 2 and 6 drain through slow ADC clocks at the reset R_nom, the others through a high R_nom.
+  task automatic test_slip_empty();
+    watchdog_ns = 8000.0;
+    foreach (adc_ppm[n]) begin
+      adc_ppm[n] = -15.0 * n;
+    end
+    adc_ppm[2] = -15000.0;
+    adc_ppm[6] = -12000.0;
+    start_all(1'b0, 8);
+    for (int n = 0; n < LANES; n++) begin
+      configure_lane(n, 1'b1, 1'b0, 256, (n == 2 || n == 6) ? RATIO_NOM_RESET : 32'h8100_0000 + 32'h0100_0000 * (n % 3));
+    end
+    wait_slips(1'b1, 2, 6000);
+    check_slips(1'b1, 2);
+  endtask
+
+  task automatic wait_slips(bit empty, int count, int cycle_limit);
+    bit done;
+    for (int k = 0; k < cycle_limit; k++) begin
+      done = 1'b1;
+      foreach (lanes[n]) begin
+        if ((empty ? lanes[n].empty_slips : lanes[n].full_slips) < count) begin
+          done = 1'b0;
+        end
       end
+      if (done) begin
+        return;
+      end
+      wait_core(1);
     end
   endtask
 
-  // 7. EMPTY END
-  task automatic test_slip_empty();
+  // Every lane has slipped at one end only, and LANE_SLIPS and the restarted lanes match the model.
+  task automatic check_slips(bit empty, int count);
     bit [31:0] data;
-    watchdog_ns = 8000.0;
-    foreach (adc_ppm[n]) begin
-      adc_ppm[n] = 15.0 * n;
-    end
-    adc_ppm[2] = -3000.0;
-    start_all(1'b0, 8);
-    configure_lane(2, 1'b1, 1'b0, 256, RATIO_NOM_RESET);
-    configure_lane(6, 1'b1, 1'b0, 256, 32'h8000_0000);
-    enable_lanes(8'b1011_1011, 1'b1);
-    for (int k = 0; k < 6000 && (lanes[2].slips < 1 || lanes[6].slips < 3); k++) begin
-      wait_core(1);
-    end
-    if (lanes[2].slips < 1 || lanes[6].slips < 3) begin
-      fail($sformatf("empty-end slips: lane 2 %0d, lane 6 %0d", lanes[2].slips, lanes[6].slips));
-    end
-    wait_running(8'b0100_0100, 400);
-    wait_core(100);
-    read_register(lane_address(2, OFFSET_SLIPS), data);
-    read_register(lane_address(6, OFFSET_SLIPS), data);
-    for (int n = 0; n < LANES; n++) begin
-      if (n != 2 && n != 6 && lanes[n].slips != 0) begin
-        fail($sformatf("lane %0d slipped", n));
+    string end_name;
+    end_name = empty ? "empty" : "full";
+    foreach (lanes[n]) begin
+      if ((empty ? lanes[n].empty_slips : lanes[n].full_slips) < count ||
+          (empty ? lanes[n].full_slips : lanes[n].empty_slips) != 0) begin
+        fail($sformatf("lane %0d slipped %0d times at the empty end and %0d at the full end, expected %0d at the %s end",
+                       n, lanes[n].empty_slips, lanes[n].full_slips, count, end_name));
       end
     end
+    stop_on_failure();
+    for (int n = 0; n < LANES; n++) begin
+      read_register(lane_address(n, OFFSET_SLIPS), data);
+      if (data < 32'(count)) begin
+        fail($sformatf("LANE_SLIPS of lane %0d reads %0d after %0d %s-end slips", n, data, count, end_name));
+      end
+    end
+    wait_running('1, 400);
+    wait_core(100);
+    $display("slips at the %s end: %0d %0d %0d %0d %0d %0d %0d %0d", end_name, lanes[0].slips, lanes[1].slips,
+             lanes[2].slips, lanes[3].slips, lanes[4].slips, lanes[5].slips, lanes[6].slips, lanes[7].slips);
   endtask
 
   // 8. COMMON-MODE TRACKER
@@ -482,6 +520,7 @@
     localparam real COMMON_PPM = 300.0;
     bit [31:0] first_corr;
     bit [31:0] last_corr;
+    bit [31:0] data;
     real target;
 
     watchdog_ns = 9000.0;
@@ -511,6 +550,38 @@
     if (lock_lost != '0) begin
       fail($sformatf("lanes 0x%02h lost lock with the tracker on", lock_lost));
     end
+    stop_on_failure();
+
+    // A lane that leaves RUN with its loop off must still clear I, which is otherwise held.
+    for (int n = 0; n < LANES; n++) begin
+      write_register(lane_address(n, OFFSET_CTRL), lane_ctrl_word(1'b1, 1'b0, 19, 9));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_register(lane_address(n, OFFSET_INTEGRAL), data);
+      if (data == 0) begin
+        fail($sformatf("lane %0d integral already zero before its disable", n));
+      end
+    end
+    restart_lanes(1'b0);
+    restart_lanes(1'b1);
+  endtask
+
+  // Disables every lane with the loop as given, checks that LANE_INTEGRAL reads zero, and restarts the lanes
+  // with the loop on, so the restarted integral is compared with the model's through the outputs.
+  task automatic restart_lanes(bit loop_enable);
+    bit [31:0] data;
+    for (int n = 0; n < LANES; n++) begin
+      write_register(lane_address(n, OFFSET_CTRL), lane_ctrl_word(1'b0, loop_enable, 19, 9));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_register(lane_address(n, OFFSET_INTEGRAL), data);
+      if (data != 0) begin
+        fail($sformatf("LANE_INTEGRAL of disabled lane %0d reads 0x%08h (loop enable %b)", n, data, loop_enable));
+      end
+    end
+    enable_lanes('1, 1'b1);
+    wait_running('1, 400);
+    wait_core(300);
   endtask
 
   // 9. REGISTER ACCESS
@@ -521,7 +592,7 @@
     bit [1:0] read_resp;
     bit [11:0] unmapped [8];
 
-    watchdog_ns = 6000.0;
+    watchdog_ns = 9000.0;
     foreach (adc_ppm[n]) begin
       adc_ppm[n] = 100.0 * n;
     end
@@ -579,19 +650,35 @@
       expect_read(lane_address(n, OFFSET_SETPOINT), 32'd1000 + n, "LANE_SETPOINT in range");
       write_register(lane_address(n, OFFSET_RATIO_NOM), 32'h8000_0000 + n);
       expect_read(lane_address(n, OFFSET_RATIO_NOM), 32'h8000_0000 + n, "LANE_RATIO_NOM");
-    end
 
-    // byte strobes
-    axi_write(lane_address(1, OFFSET_RATIO_NOM), 32'h1122_3344, 4'b0001, resp);
-    expect_read(lane_address(1, OFFSET_RATIO_NOM), 32'h8000_0044, "RATIO_NOM byte 0");
-    axi_write(lane_address(1, OFFSET_RATIO_NOM), 32'h1122_3344, 4'b1010, resp);
-    expect_read(lane_address(1, OFFSET_RATIO_NOM), 32'h1100_3344, "RATIO_NOM bytes 1 and 3");
+      // byte strobes, every byte of the data differing from the stored word
+      axi_write(lane_address(n, OFFSET_CTRL), 32'h0008_1400, 4'b0101, resp);
+      expect_read(lane_address(n, OFFSET_CTRL), 32'h0008_1200, "LANE_CTRL bytes 0 and 2");
+      axi_write(lane_address(n, OFFSET_CTRL), 32'h0005_1103, 4'b1010, resp);
+      expect_read(lane_address(n, OFFSET_CTRL), 32'h0008_1100, "LANE_CTRL bytes 1 and 3");
+      axi_write(lane_address(n, OFFSET_SETPOINT), 32'h0000_0510, 4'b0101, resp);
+      expect_read(lane_address(n, OFFSET_SETPOINT), 32'd784, "LANE_SETPOINT bytes 0 and 2");
+      axi_write(lane_address(n, OFFSET_SETPOINT), 32'h0000_0627, 4'b1010, resp);
+      expect_read(lane_address(n, OFFSET_SETPOINT), 32'd1552, "LANE_SETPOINT bytes 1 and 3");
+      axi_write(lane_address(n, OFFSET_RATIO_NOM), 32'h1122_3344, 4'b0101, resp);
+      expect_read(lane_address(n, OFFSET_RATIO_NOM), 32'h8022_0044, "LANE_RATIO_NOM bytes 0 and 2");
+      axi_write(lane_address(n, OFFSET_RATIO_NOM), 32'h5566_7788, 4'b1010, resp);
+      expect_read(lane_address(n, OFFSET_RATIO_NOM), 32'h5522_7744, "LANE_RATIO_NOM bytes 1 and 3");
+    end
+    axi_write(ADDR_CM_CTRL, 32'h0000_0901, 4'b0001, resp);
+    expect_read(ADDR_CM_CTRL, 32'h0000_0A01, "CM_CTRL byte 0");
+    axi_write(ADDR_CM_CTRL, 32'h0000_0B00, 4'b0010, resp);
+    expect_read(ADDR_CM_CTRL, 32'h0000_0B01, "CM_CTRL byte 1");
+    axi_write(ADDR_CM_CTRL, 32'h0000_0C00, 4'b1101, resp);
+    expect_read(ADDR_CM_CTRL, 32'h0000_0B00, "CM_CTRL bytes 0, 2 and 3");
+
+    // no bytes, and clamps applied to the merged field
     axi_write(lane_address(1, OFFSET_RATIO_NOM), 32'hAABB_CCDD, 4'b0000, resp);
-    expect_read(lane_address(1, OFFSET_RATIO_NOM), 32'h1100_3344, "RATIO_NOM no bytes");
-    axi_write(lane_address(2, OFFSET_SETPOINT), 32'h0000_0500, 4'b0010, resp);
-    expect_read(lane_address(2, OFFSET_SETPOINT), 32'h0000_05EA, "SETPOINT byte 1");
+    expect_read(lane_address(1, OFFSET_RATIO_NOM), 32'h5522_7744, "RATIO_NOM no bytes");
+    axi_write(lane_address(2, OFFSET_SETPOINT), 32'h0000_0700, 4'b0010, resp);
+    expect_read(lane_address(2, OFFSET_SETPOINT), 32'd1792, "SETPOINT byte 1 clamped");
     axi_write(lane_address(2, OFFSET_CTRL), 32'h0015_0000, 4'b0100, resp);
-    expect_read(lane_address(2, OFFSET_CTRL), 32'h0009_1202, "LANE_CTRL byte 2 clamped");
+    expect_read(lane_address(2, OFFSET_CTRL), 32'h0009_1100, "LANE_CTRL byte 2 clamped");
 
     // a write and a read of one register in the same cycle: the read sees the write
     fork
