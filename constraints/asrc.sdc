@@ -172,11 +172,16 @@ if {$mode eq "layout"} {
   set test_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 0.0 $test_controls
   set_input_delay {*}$core -min 0.0 $test_controls
-  # scan_en and test_mode change only between test phases, a shift cycle or more
-  # before the next clock edge. They are launched by core_clk only so that their
-  # endpoints count as constrained, and bounded in every domain to keep their
-  # trees short. Sign-off holds them by case analysis instead.
-  set_max_delay $async_bound -ignore_clock_latency -from $test_controls
+  # scan_en and test_mode change only between test phases, a shift cycle (4 ns)
+  # or more before the next clock edge. They are launched by core_clk only so that
+  # their endpoints count as constrained, and bounded to keep their trees short:
+  # two core periods to the top's own registers, and one to the lanes' pins,
+  # behind which a lane's own tree has half a period. Sign-off holds them by
+  # case analysis instead.
+  set test_bound [expr {2 * $async_bound}]
+  set_max_delay $test_bound -ignore_clock_latency -from $test_controls
+  set lane_test_pins [get_pins {u_lane*/scan_en u_lane*/test_mode}]
+  set_max_delay $async_bound -ignore_clock_latency -from $test_controls -to $lane_test_pins
   # No edge of a test control meets a clock edge, so they have no hold check.
   set_false_path -hold -from $test_controls
 

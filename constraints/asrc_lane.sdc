@@ -123,11 +123,13 @@ if {$mode eq "layout"} {
   set test_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 0.0 $test_controls
   set_input_delay {*}$core -min 0.0 $test_controls
-  # scan_en and test_mode change only between test phases, a shift cycle or more
-  # before the next clock edge. They are launched by core_clk only so that their
-  # endpoints count as constrained, and bounded in every domain to keep their
-  # trees short. Sign-off holds them by case analysis instead.
-  set_max_delay $async_bound -ignore_clock_latency -from $test_controls
+  # scan_en and test_mode change only between test phases, a shift cycle (4 ns)
+  # or more before the next clock edge. They are launched by core_clk only so that
+  # their endpoints count as constrained, and bounded to keep their trees short.
+  # The lane's tree gets half a core period, so that the top's wire to the lane
+  # pins and the lane's tree stay within one. Sign-off holds them by case
+  # analysis instead.
+  set_max_delay [expr {0.5 * $async_bound}] -ignore_clock_latency -from $test_controls
   # No edge of a test control meets a clock edge, so they have no hold check.
   set_false_path -hold -from $test_controls
 }
