@@ -373,6 +373,110 @@ capture registers of that lane. The top adds one core-domain chain and one
 AXI-domain chain. Every clock gate takes ``scan_en`` on its test enable. Only
 the reset synchronizers' flip-flops are left off the chains.
 
+Floorplan
+---------
+
+The die is a tall rectangle. The eight lanes are stacked from lane 0 at the
+south to lane 7 at the north, each spanning the width, so samples flow from
+the ADC pins on the west through the lane to the equalizer pins on the east.
+All sizes below are derived by ``flow/asrc_lane/outline.tcl`` and
+``flow/asrc/outline.tcl`` from the synthesized netlists, on the kit's 0.054 um
+row and placement grid.
+
+Lane
+~~~~
+
+The lane's area follows from its synthesized cells at 54% utilization,
+counting the scan flip-flops that replace the plain ones, the tap cells, one
+buffer per port and 3% for timing repair. With 37,055 cells this gives
+223.99 x 56.16 um. We chose the width first, so that the die comes out close
+to 2.5:1, and took the height from the area.
+
+The three register files (8.36 x 28.0 um each) stand upright in a row at the
+west end, mirrored so that their pin edge faces east toward the aligner, at
+x = 0, 15.39 and 30.78 um. Each pin edge has a channel of 7.03 um for the hold
+buffers that the register file's 50 ps hold time calls for. The macros block
+M1 to M4, so horizontal lane wiring passes above and below the macro row on M4
+and over it on M5. The ADC pins sit on the west edge above and below the macro
+row, the equalizer pins on the east edge, and the settings, status, common-mode,
+clock, reset and test pins on the north edge, with ``core_clk`` in the middle.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Revision A
+     - Revision B
+   * - Die
+     - 234.36 x 609.12 um
+     - 234.36 x 572.40 um
+   * - South band, holding the keep-out
+     - 49.68 um
+     - 49.68 um
+   * - Lanes
+     - 8 x 56.16 um
+     - 8 x 56.16 um
+   * - Channels between lanes
+     - 8.64 um, 10.80 um between lanes 3 and 4
+     - same
+   * - North band
+     - 47.52 um
+     - 10.80 um
+   * - West and east columns
+     - 5.18 um each
+     - same
+   * - Keep-out, southwest corner
+     - 35.15 x 48.87 um
+     - same, at the same place
+
+The keep-out is 15% of the die width by 8% of the revision A height. It
+carries a hard placement blockage, no rows and routing blockages on M1 to M6,
+so only M7 top wiring and the M8 and M9 power straps cross it. It lies under
+the position that the bottom lane's ADC pins would take if the stack started
+at the south edge, so the whole stack stands on the south band instead, and
+all eight lanes stay identical. The band is 49.68 um, the keep-out's height
+rounded up to the lanes' 2.16 um placement grid. East of the keep-out it holds
+the register bank and the test control.
+
+The north band holds the AXI4-Lite slave and the roots of ``core_clk`` and
+``axi_clk``. In revision A it is 6% of the die height plus 10.80 um; the 6%
+holds only top wiring and decap, and revision B gives it up. The west column
+holds each lane's ADC capture register beside its pins, the east column each
+lane's equalizer launch register, and each channel the lane's pipeline
+registers beside its north edge. The common-mode tracker sits in the wider
+middle channel, the shortest distance from all eight lanes.
+
+Pins are placed from the south edge: each lane's ADC and equalizer pins level
+with the lane pins they feed, in lane order, and the scan pins on the south
+edge east of the keep-out. The north pins follow the interface grouping. In
+revision B only the north edge moves, and the north pins keep their order.
+
+Power grid
+----------
+
+Each lane has M1 and M2 rails and M5 straps at 10.08 um pitch across the whole
+lane, macros included. The straps are the lane's supply pins. Fed from rails
+alone, a 167 um run of logic would drop about 13% of the supply, against the
+lane's share of 1.0%. The top has M8 and M9 straps over the whole die, joined
+to every lane's M5 straps through via stacks, and its own M1, M2 and M5 grid
+in the bands, columns and channels. The static drop limit of 3% per rail is
+shared as 1.0% in the lane and 2.0% at the top, because the two add. Each
+register file counts 1.0 mW.
+
+Clock trees
+-----------
+
+- ``core_clk`` enters in the middle of the north edge and runs down the die
+  with a tap at each channel, balanced to the lane's insertion delay from its
+  timing view. The register files' clock pins hang on the register tree.
+- ``axi_clk`` has its own tree from the north to the slave and the register
+  bank, balanced with ``core_clk``.
+- Each ``adcN_clk`` has a short tree in the west column beside its lane's
+  clock pin, continuing into the lane.
+
 Partition budgets
 -----------------
 

@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty,
+from the placed database with estimated wires unless the stage says
+otherwise. Hold is at the fast corner before any clock tree, so it is only a
+guide. Top figures rest on the lane's placed timing view, whose register
+files have a typical-only view: they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - L1
+     - lane
+     - placement
+     - -163.6 (crossing), core -70
+     - -3,685
+     - +1.4
+     - 22 gcell edges
+     - not routed
+     - about 35,000 cells, 53%
+     - ``2026-12-25-lane-placement.rst``
+   * - L2
+     - lane
+     - placement
+     - -162 (crossing), core -12
+     - -1,119
+     - +2.3
+     - 104% worst gcell
+     - not routed
+     - 54.4%
+     - ``2026-12-25-lane-placement.rst``
+   * - L6
+     - lane
+     - placement
+     - +12.2
+     - 0
+     - -3.8
+     - 12 edges, 101% worst
+     - not routed
+     - 37,055 cells, 51.7%, SLVT 3.8%
+     - ``2026-12-25-lane-placement.rst``
+   * - T1
+     - top A
+     - placement
+     - -4,098
+     - -6.6e6
+     - not read
+     - 71.5% of the die over 100%
+     - not routed
+     - 144,763 instances
+     - ``2026-12-25-top-placement.rst``
+   * - T4
+     - top A
+     - placement
+     - -369
+     - -5,531
+     - not read
+     - 0.3% over 100%
+     - not routed
+     - 38,000 instances
+     - ``2026-12-25-top-placement.rst``
+   * - T6
+     - top A
+     - placement
+     - core -54.5, axi -4.1
+     - -177
+     - -6.8
+     - 0.4% over 100%
+     - not routed
+     - 41,272 instances, SLVT 11.6%
+     - ``2026-12-25-top-placement.rst``
+   * - B1
+     - top B
+     - placement
+     - core -28.4
+     - not read
+     - -6.8
+     - 0.3% over 100%
+     - not routed
+     - 39,927 instances
+     - ``2026-12-25-top-placement.rst``
