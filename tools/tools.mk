@@ -47,3 +47,18 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
 # from rebuilding the netlist that the flow's synthesis stage would copy.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(THREADS) FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# FOUR-STATE RESET CHECK
+# The simulator starts every register unknown; the bench fails with an error
+# if any control output is unknown after the resets of minimum length.
+RESET_CHECK_DIR = $(BUILD)/reset_check
+RESET_CHECK_FILES = $(foreach file,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"),$(ROOT)/$(file)) \
+  $(ROOT)/rtl/models/fakeregfile_64x64.sv $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_reset_check_tb.sv
+
+.PHONY: reset-check
+reset-check:
+	mkdir -p $(RESET_CHECK_DIR)
+	cd $(RESET_CHECK_DIR) && $(SIM) --timescale 1ns/1ps $(RESET_CHECK_FILES) --top asrc_reset_check_tb --seed 1 > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	tail -1 $(RESET_CHECK_DIR)/run.log
+	grep -qx "RESET CHECK PASS" $(RESET_CHECK_DIR)/run.log
