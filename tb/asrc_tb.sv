@@ -786,9 +786,12 @@ module asrc_tb;
   // RESET DRIVERS
   // Pins change in the middle of a cycle, away from every edge that samples them.
   // Rising edges lie at odd multiples of half a period and falling edges at whole periods. Keep clear of both.
+  // The time is copied first, because Verilator truncates $realtime to whole units inside a product.
   function automatic bit near_core_edge();
+    real now_ns;
     real half_position;
-    half_position = 2.0 * $realtime / core_period_ns;
+    now_ns = $realtime;
+    half_position = 2.0 * now_ns / core_period_ns;
     half_position = half_position - $floor(half_position);
     return half_position < 0.1 || half_position > 0.9;
   endfunction
@@ -875,7 +878,10 @@ module asrc_tb;
   endtask
 
   // SET-UP
+  // The ROM outputs are read after time zero, since their assignments may settle after this process starts.
+  // The clocks run from absolute edge times, so the wait moves no edge.
   task automatic start_clocks();
+    #(DRIVE_DELAY_NS);
     foreach (lanes[n]) begin
       lanes[n] = new(n);
       lanes[n].adc_reset_asserted();

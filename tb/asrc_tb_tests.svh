@@ -451,7 +451,8 @@
     adc_ppm[5] = 2000.0;
     start_all(1'b0, 8);
     for (int n = 0; n < LANES; n++) begin
-      configure_lane(n, 1'b1, 1'b0, 1792, (n == 1 || n == 5) ? RATIO_NOM_RESET : 32'h7C00_0000 - 32'h0100_0000 * (n % 3));
+      configure_lane(n, 1'b1, 1'b0, 1792,
+                     (n == 1 || n == 5) ? RATIO_NOM_RESET : 32'h7C00_0000 - 32'h0100_0000 * (n % 3));
     end
     wait_slips(1'b0, 2, 6000);
     check_slips(1'b0, 2);
@@ -468,7 +469,8 @@
     adc_ppm[6] = -12000.0;
     start_all(1'b0, 8);
     for (int n = 0; n < LANES; n++) begin
-      configure_lane(n, 1'b1, 1'b0, 256, (n == 2 || n == 6) ? RATIO_NOM_RESET : 32'h8100_0000 + 32'h0100_0000 * (n % 3));
+      configure_lane(n, 1'b1, 1'b0, 256,
+                     (n == 2 || n == 6) ? RATIO_NOM_RESET : 32'h8100_0000 + 32'h0100_0000 * (n % 3));
     end
     wait_slips(1'b1, 2, 6000);
     check_slips(1'b1, 2);
@@ -498,7 +500,7 @@
     foreach (lanes[n]) begin
       if ((empty ? lanes[n].empty_slips : lanes[n].full_slips) < count ||
           (empty ? lanes[n].full_slips : lanes[n].empty_slips) != 0) begin
-        fail($sformatf("lane %0d slipped %0d times at the empty end and %0d at the full end, expected %0d at the %s end",
+        fail($sformatf("lane %0d slipped %0d times at the empty end and %0d at the full end (%0d wanted at the %s end)",
                        n, lanes[n].empty_slips, lanes[n].full_slips, count, end_name));
       end
     end
@@ -523,7 +525,7 @@
     bit [31:0] data;
     real target;
 
-    watchdog_ns = 9000.0;
+    watchdog_ns = 12000.0;
     foreach (adc_ppm[n]) begin
       adc_ppm[n] = COMMON_PPM - 150.0 + 300.0 * n / (LANES - 1);
     end
@@ -562,13 +564,15 @@
         fail($sformatf("lane %0d integral already zero before its disable", n));
       end
     end
-    restart_lanes(1'b0);
-    restart_lanes(1'b1);
+    restart_lanes(1'b0, 1024, 1024);
+    restart_lanes(1'b1, 1792, 256);
+    drive_integral_limits();
   endtask
 
   // Disables every lane with the loop as given, checks that LANE_INTEGRAL reads zero, and restarts the lanes
-  // with the loop on, so the restarted integral is compared with the model's through the outputs.
-  task automatic restart_lanes(bit loop_enable);
+  // with the loop on, so the restarted integral is compared with the model's through the outputs. Lanes 0 to 3
+  // restart at the first setpoint, lanes 4 to 7 at the second.
+  task automatic restart_lanes(bit loop_enable, int lower_setpoint, int upper_setpoint);
     bit [31:0] data;
     for (int n = 0; n < LANES; n++) begin
       write_register(lane_address(n, OFFSET_CTRL), lane_ctrl_word(1'b0, loop_enable, 19, 9));
@@ -578,10 +582,36 @@
       if (data != 0) begin
         fail($sformatf("LANE_INTEGRAL of disabled lane %0d reads 0x%08h (loop enable %b)", n, data, loop_enable));
       end
+      write_register(lane_address(n, OFFSET_SETPOINT), 32'(n < LANES / 2 ? lower_setpoint : upper_setpoint));
     end
     enable_lanes('1, 1'b1);
     wait_running('1, 400);
     wait_core(300);
+  endtask
+
+  // Swapping the setpoints leaves each lane 1,536 samples from its new setpoint, so err saturates and I
+  // reaches its upper limit in lanes 0 to 3 and its lower limit in lanes 4 to 7.
+  task automatic drive_integral_limits();
+    bit [31:0] data;
+    bit [LANES-1:0] limit_seen;
+    for (int n = 0; n < LANES; n++) begin
+      write_register(lane_address(n, OFFSET_SETPOINT), n < LANES / 2 ? 32'd256 : 32'd1792);
+    end
+    limit_seen = '0;
+    for (int k = 0; k < 1500 && limit_seen != '1; k++) begin
+      wait_core(1);
+      foreach (lanes[n]) begin
+        if (lanes[n].integral == (n < LANES / 2 ? INTEGRAL_MAX : INTEGRAL_MIN)) begin
+          limit_seen[n] = 1'b1;
+        end
+      end
+    end
+    if (limit_seen != '1) begin
+      fail($sformatf("integral limits reached only in lanes 0x%02h", limit_seen));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_register(lane_address(n, OFFSET_INTEGRAL), data);
+    end
   endtask
 
   // 9. REGISTER ACCESS
