@@ -46,7 +46,19 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
 # The stock flow runs on the router with the synthesized netlist; -o keeps make
 # from rebuilding the netlist that the flow's synthesis stage would copy.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(THREADS) FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(THREADS) FLOW_DIR=$(FLOW_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)' CTS_ARGS='$(CTS_ARGS)' \
+  ABSTRACT_LEF_ARGS='$(ABSTRACT_LEF_ARGS)'
+
+# The router's tree builder spends skew on timing unless it is bounded, and
+# sign-off holds the port registers to 30 ps of their mean.
+CTS_ARGS = -max_skew 25
+
+# A partition's LEF keeps its shapes as drawn within two microns of the edge,
+# so that the pins can be reached on their own layer, and is closed inside.
+ABSTRACT_LEF_ARGS = -bloat_factor 0 -edge_detail 2.0
+
+# Settings of the router's own, which the top's hooks read
+ROUTER_SETTINGS = $(ROOT)/tools/router_settings.tcl
 
 # FOUR-STATE RESET CHECK
 # The simulator starts every register unknown; the bench fails with an error
@@ -62,3 +74,62 @@ reset-check:
 	  || (tail -5 run.log; exit 1)
 	tail -1 $(RESET_CHECK_DIR)/run.log
 	grep -qx "RESET CHECK PASS" $(RESET_CHECK_DIR)/run.log
+
+# EQUIVALENCE
+# The last netlist of each level's layout flow against its RTL. The scan chains
+# are stitched in layout: scan_en is held at 0, scan_out is left out of both
+# designs, and at the top the lanes' ADC scan inputs are tied back to their
+# ports as in the RTL (the chains are checked by the scan shift simulation).
+# Register files and lanes are boxes, compared at their pins. The check runs in
+# the physical folder, not through the build link, with its inputs one below.
+comma = ,
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LANE_EQUIV = $(BUILD)/asrc_lane/equiv
+TOP_EQUIV = $(BUILD)/asrc/equiv
+LANE_FINAL_NETLIST = $(BUILD)/asrc_lane/final.v
+TOP_FINAL_NETLIST = $(BUILD)/asrc/final.v
+TOP_CLOCKS = 'core_clk', 'axi_clk'$(foreach lane,0 1 2 3 4 5 6 7,$(comma) 'adc$(lane)_clk')
+TOP_SCAN_PINS = $(foreach lane,0 1 2 3 4 5 6 7,--pin u_lane$(lane) scan_in 3 4 'scan_in[$(shell echo $$((4 * $(lane) + 3)))]')
+
+# folder, top, clocks
+define EQUIV_JOB
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(3)]" \
+  "constants: {scan_en: 0}" \
+  "control_rule: off" \
+  "report_json: report.json" \
+  "log_file: equiv.log" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 3600" > $(1)/job.yaml
+endef
+
+.PHONY: lane-equiv top-equiv
+lane-equiv: $(LANE_FINAL_NETLIST)
+	rm -rf $(LANE_EQUIV)
+	mkdir -p $(LANE_EQUIV)/inputs
+	$(SYNTH) ref --top asrc_lane $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --blackbox fakeregfile_64x64 \
+	  --remove-port scan_out -G TAPS=$(TAPS) -o $(LANE_EQUIV)/inputs/reference.v --findings $(LANE_EQUIV)/findings.txt \
+	  $(LANE_RTL) $(ROOT)/rtl/models/fakeregfile_64x64.sv > $(LANE_EQUIV)/reference.log 2>&1 || (tail -20 $(LANE_EQUIV)/reference.log; exit 1)
+	python3 $(ROOT)/tools/equiv_netlist.py $(LANE_FINAL_NETLIST) $(LANE_EQUIV)/inputs/netlist.v --output scan_out
+	$(call EQUIV_JOB,$(LANE_EQUIV),asrc_lane,'core_clk'$(comma) 'adc_clk')
+	cd $(LANE_EQUIV) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml
+
+top-equiv: $(TOP_FINAL_NETLIST)
+	rm -rf $(TOP_EQUIV)
+	mkdir -p $(TOP_EQUIV)/inputs
+	$(SYNTH) ref --top asrc $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --blackbox asrc_lane \
+	  --remove-port scan_out -o $(TOP_EQUIV)/inputs/reference.v --findings $(TOP_EQUIV)/findings.txt \
+	  $(TOP_RTL) > $(TOP_EQUIV)/reference.log 2>&1 || (tail -20 $(TOP_EQUIV)/reference.log; exit 1)
+	python3 $(ROOT)/tools/equiv_netlist.py $(TOP_FINAL_NETLIST) $(TOP_EQUIV)/inputs/netlist.v --output scan_out $(TOP_SCAN_PINS)
+	$(call EQUIV_JOB,$(TOP_EQUIV),asrc,$(TOP_CLOCKS))
+	cd $(TOP_EQUIV) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml
