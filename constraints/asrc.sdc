@@ -170,8 +170,11 @@ set_false_path -hold -to $lane_resets
 
 if {$mode eq "layout"} {
   set test_controls [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -max 0.0 $test_controls
-  set_input_delay {*}$core -min 0.0 $test_controls
+  # The test controls are launched at the clock port, not at the registers' mean
+  # arrival, so that the clock tree's insertion delay does not eat into the
+  # bounds below, which hold wire and buffers alone.
+  set_input_delay -clock core_clk -max 0.0 $test_controls
+  set_input_delay -clock core_clk -min 0.0 $test_controls
   # scan_en and test_mode change only between test phases, a shift cycle (4 ns)
   # or more before the next clock edge. They are launched by core_clk only so that
   # their endpoints count as constrained, and bounded to keep their trees short:
@@ -184,6 +187,10 @@ if {$mode eq "layout"} {
   set_max_delay $async_bound -ignore_clock_latency -from $test_controls -to $lane_test_pins
   # No edge of a test control meets a clock edge, so they have no hold check.
   set_false_path -hold -from $test_controls
+  # test_mode only holds the reset synchronizers' outputs released and stays set
+  # for a whole test session, so its paths on through the synchronous resets
+  # into register data pins carry no timing in any mode.
+  set_false_path -setup -from [get_ports test_mode] -to [all_registers -data_pins]
 
   # The slave gates its handshake outputs with its synchronized reset, which
   # test_mode forces released. That path is bounded to one core period beyond the
