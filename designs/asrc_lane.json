@@ -63,7 +63,18 @@
     "seconds": 13,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=adc_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=reset_sweep +seed=3",
+      "+test=slip_full",
+      "+test=slip_empty",
+      "+test=tracker",
+      "+test=registers",
+      "+test=settings_in_reset"
     ]
   },
   "spec": "doc/plan.rst",

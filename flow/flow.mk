@@ -21,10 +21,12 @@ TOP_B_RESULTS = $(TOP_B_WORK)/results/asap7/asrc/base
 
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc_lane/config.mk WORK_HOME=$(LANE_WORK) \
   LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC)
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_WORK) OUTLINE=A \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB)
-TOP_B_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_B_WORK) OUTLINE=B \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_WORK) OUTLINE=A ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
+  LANE_GDS=$(LANE_WORK)/final.gds
+TOP_B_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_B_WORK) OUTLINE=B ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
+  LANE_GDS=$(LANE_WORK)/final.gds
 
 # level name, flow command, work folder, results folder, netlist, constraints,
 # picture width, configuration folder
@@ -55,6 +57,39 @@ $(4)/3_place.odb: $(4)/3_3_place_gp.odb
 	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc place
 	ODB=$$@ DEF=$(3)/3_place.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
 
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage leaves its database and a DEF of it in the work folder.
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
+$(1)-cts: $(4)/4_cts.odb
+$(1)-grt: $(4)/5_1_grt.odb
+$(1)-route: $(4)/5_route.odb
+$(1)-final: $(3)/final.def
+$(1)-gds: $(3)/final.gds
+
+$(4)/4_cts.odb: $(4)/3_place.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $$@
+	ODB=$$@ DEF=$(3)/4_cts.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
+
+$(4)/5_1_grt.odb: $(4)/4_cts.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $$@
+	ODB=$$@ DEF=$(3)/5_1_grt.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
+
+$(4)/5_route.odb: $(4)/5_1_grt.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $$@
+	ODB=$$@ DEF=$(3)/5_route.def $(PNR) $(FLOW_DIR)/common/write_def.tcl > $(3)/write_def.log
+
+# The final stage fills, reports and writes the routed DEF and netlist that
+# sign-off reads.
+$(3)/final.def: $(4)/5_route.odb
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $(subst /results/,/logs/,$(4))/6_report.log
+	cp $(4)/6_final.def $(3)/final.def
+	cp $(4)/6_final.v $(3)/final.v
+	cp $(5) $(3)/synth.v
+
+$(3)/final.gds: $(3)/final.def
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $(4)/6_final.gds
+	cp $(4)/6_final.gds $(3)/final.gds
+
 $(1)-report: $(4)/3_place.odb
 	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc run RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=report_placed REPORT_STAGE=3_place REPORT_FILE=$(3)/placed_timing.rpt \
@@ -66,25 +101,52 @@ $(1)-image: $(4)/3_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$$(IMAGE_LEFS)' IMAGE_DEF=$(3)/3_place.def IMAGE_FILE=$(3)/placed_full.png \
 	  IMAGE_RESOLUTION=0.05 openroad -no_init -threads 1 -exit $(FLOW_DIR)/common/image.tcl > $(3)/image.log 2>&1
 	convert $(3)/placed_full.png -resize $(7)x -colors 32 $(3)/placed.png
+
+.PHONY: $(1)-routed-image
+$(1)-routed-image: $(3)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$$(IMAGE_LEFS)' IMAGE_DEF=$(3)/final.def IMAGE_FILE=$(3)/routed_full.png \
+	  IMAGE_RESOLUTION=0.05 openroad -no_init -threads 1 -exit $(FLOW_DIR)/common/image.tcl > $(3)/routed_image.log 2>&1
+	convert $(3)/routed_full.png -resize $(7)x -colors 32 $(3)/routed.png
 endef
 
 $(eval $(call LEVEL_RULES,lane,$(LANE_FLOW),$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC),1000,asrc_lane))
 $(eval $(call LEVEL_RULES,top,$(TOP_FLOW),$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC),400,asrc))
 $(eval $(call LEVEL_RULES,top-b,$(TOP_B_FLOW),$(TOP_B_WORK),$(TOP_B_RESULTS),$(TOP_NETLIST),$(TOP_SDC),400,asrc))
 
+# The top's GDS takes in the routed lane's.
+$(TOP_WORK)/final.gds $(TOP_B_WORK)/final.gds: $(LANE_WORK)/final.gds
+
 # LANE ABSTRACT
-# Written from the placed lane, one corner a session, from constraints without
-# the driving cell that the timing view would otherwise count into every arc.
+# Written from the routed lane with its extracted parasitics, one corner a
+# session, from constraints without the port drivers that the timing view
+# would otherwise count into every arc.
 .PHONY: lane-abstract
 lane-abstract: $(LANE_SLOW_LIB)
 
-$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_RESULTS)/3_place.odb
-	grep -v set_driving_cell $(LANE_RESULTS)/3_place.sdc > $(LANE_RESULTS)/3_place_abstract.sdc
+$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_WORK)/final.def
 	for corner in slow typical fast; do \
-	  $(LANE_FLOW) -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc run CORNERS=$$corner \
-	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_STAGE=3_place \
-	    ABSTRACT_SDC=3_place_abstract.sdc ABSTRACT_DIR=$(LANE_VIEWS) > $(LANE_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
+	  $(LANE_FLOW) -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc run CORNERS=$$corner SDC_VIEWS=1 \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_STAGE=6_final \
+	    ABSTRACT_DIR=$(LANE_VIEWS) > $(LANE_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+
+# SCAN SHIFT
+# Every chain of the routed netlist is shifted in the simulator, with cell
+# models from the kit's slow Liberty and the register file's own model.
+SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+REGFILE_MODEL = $(ROOT)/rtl/models/fakeregfile_64x64.sv
+
+.PHONY: lane-scan top-scan
+lane-scan: $(LANE_WORK)/final.def
+	python3 $(ROOT)/scripts/scan_shift.py --top asrc_lane --netlist $(LANE_WORK)/final.v \
+	  --record $(LANE_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBS) --model $(REGFILE_MODEL) \
+	  --work $(LANE_WORK)/scan_shift --sim '$(SIM)'
+
+top-scan: $(TOP_WORK)/final.def $(LANE_WORK)/final.def
+	python3 $(ROOT)/scripts/scan_shift.py --top asrc --netlist $(LANE_WORK)/final.v $(TOP_WORK)/final.v \
+	  --record $(TOP_RESULTS)/scan_chains.txt --block-record $(LANE_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBS) \
+	  --model $(REGFILE_MODEL) --work $(TOP_WORK)/scan_shift --sim '$(SIM)'
 
 # PICTURES
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

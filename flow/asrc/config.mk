@@ -14,6 +14,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_SLOW_LIB)
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # Revision B (OUTLINE = B) loses 6% of the die height from the north edge.
@@ -45,10 +47,43 @@ export PDN_TCL = $(FLOW_DIR)/asrc/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/asrc/global_place_done.tcl
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# SCAN
+# The top's own core and AXI chains, and each lane's ADC chain led through the
+# lane's capture registers in the west column before it enters the lane.
+export SCAN_CHAINS = {core_clk scan_in[32] scan_out[32]}
+export SCAN_CHAINS += {axi_clk scan_in[33] scan_out[33]}
+export SCAN_CHAINS += {adc0_clk scan_in[3] u_lane0/scan_in[3]}
+export SCAN_CHAINS += {adc1_clk scan_in[7] u_lane1/scan_in[3]}
+export SCAN_CHAINS += {adc2_clk scan_in[11] u_lane2/scan_in[3]}
+export SCAN_CHAINS += {adc3_clk scan_in[15] u_lane3/scan_in[3]}
+export SCAN_CHAINS += {adc4_clk scan_in[19] u_lane4/scan_in[3]}
+export SCAN_CHAINS += {adc5_clk scan_in[23] u_lane5/scan_in[3]}
+export SCAN_CHAINS += {adc6_clk scan_in[27] u_lane6/scan_in[3]}
+export SCAN_CHAINS += {adc7_clk scan_in[31] u_lane7/scan_in[3]}
+export SCAN_STRIP = 4.0
+export SCAN_RECORD = $(RESULTS_DIR)/scan_chains.txt
+
+# CLOCK TREE
+# The lanes' clock pins are sinks of the top's trees, balanced to the
+# insertion delay that the lanes' timing views give.
+export CLOCK_WIRE_LAYER = M7
+export MACRO_CLOCK_PINS =
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(TOP_SDC)
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/asrc/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/report_final.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

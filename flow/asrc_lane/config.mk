@@ -41,6 +41,35 @@ export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
+# SCAN
+# Three core chains and one ADC chain, stitched by location after global
+# placement. Only the reset synchronizers, which are not scan flops, stay off.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = {core_clk scan_in[0] scan_out[0]}
+export SCAN_CHAINS += {core_clk scan_in[1] scan_out[1]}
+export SCAN_CHAINS += {core_clk scan_in[2] scan_out[2]}
+export SCAN_CHAINS += {adc_clk scan_in[3] scan_out[3]}
+export SCAN_STRIP = 4.0
+export SCAN_RECORD = $(RESULTS_DIR)/scan_chains.txt
+
+# CLOCK TREE
+# The register files' clock pins hang on the register tree, and the port
+# budgets are read again once the tree is built.
+export CLOCK_WIRE_LAYER = M5
+export MACRO_CLOCK_PINS = fakeregfile_64x64/rclk fakeregfile_64x64/wclk
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(LANE_SDC)
+
+# TIMING REPAIR
+# Hold margin for the wires that routing adds and for the top's flat timing,
+# which reads hold inside a block a few picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/report_final.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
