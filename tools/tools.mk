@@ -133,3 +133,21 @@ top-equiv: $(TOP_FINAL_NETLIST)
 	python3 $(ROOT)/tools/equiv_netlist.py $(TOP_FINAL_NETLIST) $(TOP_EQUIV)/inputs/netlist.v --output scan_out $(TOP_SCAN_PINS)
 	$(call EQUIV_JOB,$(TOP_EQUIV),asrc,$(TOP_CLOCKS))
 	cd $(TOP_EQUIV) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml
+
+# FLAT TIMING
+# Each mode and corner times the routed top with the eight routed lanes in
+# place of their views, from the flow's extracted parasitics of each level.
+# It reads the finished layouts and never rebuilds them.
+FLAT_DIR = $(BUILD)/flat
+FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	status=0; for run in $(FLAT_RUNS); do \
+	  FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_PLATFORM=$(PLATFORM_DIR) \
+	  FLAT_LANE_NETLIST=$(LANE_WORK)/final.v FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(TOP_WORK)/final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_TOP_SDC=$(TOP_SDC) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -h "FLAT TIMING" $(FLAT_DIR)/$$run.log || { echo "FLAT TIMING FAIL: $$run printed no result"; status=1; }; \
+	done; exit $$status
