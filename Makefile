@@ -8,7 +8,7 @@ include flow/flow.mk
 
 .PHONY: all check model bench early floorplan-check pictures signoff clean
 
-all: lane-place top-place
+all: lane-gds lane-abstract top-gds top-b-gds
 
 # CI
 # The test command: the bench on both levels, the layout of both levels as far
@@ -32,9 +32,12 @@ early: lane-place top-place
 	$(SIGNOFF) run signoff/asrc.toml --early $(TOP_WORK)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/asrc.early
 
 # SIGN-OFF
-signoff: all
+# Every level from a clean checkout to GDS, the sign-off of each, and the
+# project's own checks of what sign-off does not measure.
+signoff: lane-gds lane-abstract top-gds top-b-gds
 	$(SIGNOFF) run signoff/asrc_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/asrc.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) lane-check top-check top-b-check lane-scan top-scan reset-check flat-timing
 
 clean:
 	rm -rf $(BUILD)/asrc_lane $(BUILD)/asrc $(BUILD)/asrc_b $(BUILD)/signoff

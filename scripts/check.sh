@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 JOBS=${JOBS:-8}
+PLATFORM=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 LOG=build/check
 mkdir -p "$LOG"
 passed=0
@@ -33,18 +34,29 @@ step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench -
 step reset-check make reset-check
 
 # LANE LAYOUT
-step lane-layout make lane-place lane-report
+step lane-layout make lane-gds
 step lane-floorplan make lane-check
+step lane-routed python3 scripts/check_flow.py asrc_lane build/asrc_lane/final.def build/asrc_lane/reports/asap7/asrc_lane/base signoff/pending \
+  "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef"
+step lane-scan make lane-scan
+step lane-equivalence make lane-equiv
 step lane-early signoff run signoff/asrc_lane.toml --early build/asrc_lane/3_place.def -j "$JOBS" --out build/signoff/ci/asrc_lane.early
 
 # TOP LAYOUT
 step lane-views make lane-abstract
-step top-layout make top-place top-report
+step top-layout make top-gds
 step top-floorplan make top-check
+step top-routed python3 scripts/check_flow.py asrc build/asrc/final.def build/asrc/reports/asap7/asrc/base signoff/pending \
+  "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
+step top-scan make top-scan
+step top-equivalence make top-equiv
 step top-early signoff run signoff/asrc.toml --early build/asrc/3_place.def -j "$JOBS" --out build/signoff/ci/asrc.early
 
 # REVISION B
-step top-b-layout make top-b-place top-b-check
+step top-b-layout make top-b-gds
+step top-b-floorplan make top-b-check
+step top-b-routed python3 scripts/check_flow.py asrc-b build/asrc_b/final.def build/asrc_b/reports/asap7/asrc/base signoff/pending \
+  "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
