@@ -469,11 +469,18 @@ register file counts 1.0 mW.
 Clock trees
 -----------
 
-- ``core_clk`` enters in the middle of the north edge and runs down the die
-  with a tap at each channel, balanced to the lane's insertion delay from its
-  timing view. The register files' clock pins hang on the register tree.
-- ``axi_clk`` has its own tree from the north to the slave and the register
-  bank, balanced with ``core_clk``.
+- ``core_clk`` enters in the middle of the north edge. The tree builder
+  drives the top's registers and the eight lanes' clock pins from it,
+  balanced against the insertion delay that each lane's timing view gives
+  (about 260 ps at the slow corner). A hand-placed trunk down the die with a
+  tap per channel was the first plan; the built tree meets the clock checks
+  at every corner without it, so it was not needed.
+- Inside a lane the register files' clock pins are taken off the tree while
+  it is built and then hung on the register tree, each on a leaf buffer of
+  its own, so that their 25 fF pins neither form a separate macro tree nor
+  slow the edge of the flip-flops beside them.
+- ``axi_clk`` has its own tree from the north to the slave, the link and the
+  register bank, balanced with ``core_clk``.
 - Each ``adcN_clk`` has a short tree in the west column beside its lane's
   clock pin, continuing into the lane.
 
@@ -564,3 +571,13 @@ its minimum length of 16 cycles, and for the test controls it is within the
 
 The top is timed with the lane's own timing views, not with these budgets, so
 a split that one level misses shows up in the top's sign-off.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The bench passes
+every run, covers 99.2% of the lines and 99.0% of the branches at the top and
+all three coverage bars at the lane, and catches 29 of 30 and 20 of 20 drawn
+mutants. From here on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
+

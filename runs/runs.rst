@@ -91,3 +91,43 @@ files have a typical-only view: they are estimates.
      - not routed
      - 39,927 instances
      - ``2026-12-25-top-placement.rst``
+   * - R1
+     - lane
+     - GDS
+     - +6.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 6,768 um2 of cells, 54%
+     - ``2026-12-25-routing.rst``
+   * - R2
+     - top A
+     - GDS
+     - -49.3 (scan paths)
+     - -184
+     - +8.4
+     - 0
+     - 0
+     - 106,928 um2, 75%
+     - ``2026-12-25-routing.rst``
+   * - R3
+     - top B
+     - GDS
+     - -54.5 (scan paths)
+     - -357
+     - +7.7
+     - 0
+     - 0
+     - 106,838 um2, 80%
+     - ``2026-12-25-routing.rst``
+   * - S1
+     - lane
+     - sign-off
+     - +11.9
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 53.9%
+     - ``2026-12-25-lane-signoff-1.rst``

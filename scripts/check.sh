@@ -29,8 +29,8 @@ step() {
 }
 
 # FUNCTION
-step top-function signoff run signoff/asrc.toml --only lock,design,bench,mutants -j "$JOBS" --out build/signoff/ci/asrc
-step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci/asrc_lane
+step top-function signoff run signoff/asrc.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci/asrc
+step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench,coverage -j "$JOBS" --out build/signoff/ci/asrc_lane
 step reset-check make reset-check
 
 # LANE LAYOUT

@@ -26,6 +26,12 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc*_rst_n"]
+to = ["u_lane*"]
+reason = "each lane takes its raw core and ADC resets at its own pins and synchronizes them inside, where the lane's own run checks the reset scheme"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "adc*_rst_n"]
 modes = ["func"]
@@ -36,6 +42,12 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n", "adc*_rst_n"]
 modes = ["shift"]
 reason = "in shift test_mode holds every reset synchronizer output released, and the resets are held inactive by the tester"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of every response is zero by the specification"
 
 # SCAN
 [[inserted]]
