@@ -151,3 +151,9 @@ flat-timing:
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
 	  grep -h "FLAT TIMING" $(FLAT_DIR)/$$run.log || { echo "FLAT TIMING FAIL: $$run printed no result"; status=1; }; \
 	done; exit $$status
+
+# ECO
+# The ECO's hold repair pads only the ends that miss the margin. Without this
+# option the router's repair also pads ends that meet it: on the top it then
+# added 1,190 buffers and resized 509 cells, against 9 and 20.
+ECO_HOLD_ARGS = -hold_missed_only
