@@ -64,13 +64,19 @@ set_load 4.0 [all_outputs]
 # PORT BUDGETS
 # Every functional port meets a register of the top beside the lane's edge, and
 # the outside gets half of the period. Scan ports run across the top to its
-# south edge and get 70%.
+# south edge. The core chains' inputs get 80% and their outputs 70%, and the
+# ADC chain, which meets the top's capture register, gets 70% both ways.
 source /opt/signoff/sdc.tcl
 
 ## Core clock
 set core [at_mean_arrival core_clk]
 set core_budget [expr {0.5 * $core_period}]
-set core_scan_budget [expr {0.7 * $core_period}]
+set core_scan_in_budget [expr {0.80 * $core_period}]
+set core_scan_out_budget [expr {0.70 * $core_period}]
+# The top's shortest scan wire, into lane 0, takes 58 ps at the fast corner.
+# 50 ps of it is taken as the minimum, so that hold repair does not pad the
+# scan inputs of every lane for the shortest one.
+set core_scan_min 50.0
 
 set control_inputs [get_ports {cfg_* cm_corr*}]
 set_input_delay {*}$core -max $core_budget $control_inputs
@@ -85,11 +91,11 @@ set_output_delay {*}$core -max $core_budget $equalizer_outputs
 set_output_delay {*}$core -min 0.0 $equalizer_outputs
 
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
-set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_input_delay {*}$core -max $core_scan_in_budget $core_scan_inputs
+set_input_delay {*}$core -min $core_scan_min $core_scan_inputs
 
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core -max $core_scan_out_budget $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
 ## ADC clock

@@ -458,13 +458,43 @@ Power grid
 ----------
 
 Each lane has M1 and M2 rails and M5 straps at 10.08 um pitch across the whole
-lane, macros included. The straps are the lane's supply pins. Fed from rails
-alone, a 167 um run of logic would drop about 13% of the supply, against the
-lane's share of 1.0%. The top has M8 and M9 straps over the whole die, joined
-to every lane's M5 straps through via stacks, and its own M1, M2 and M5 grid
-in the bands, columns and channels. The static drop limit of 3% per rail is
-shared as 1.0% in the lane and 2.0% at the top, because the two add. Each
-register file counts 1.0 mW.
+lane. Fed from rails alone, a 167 um run of logic would drop about 13% of the
+supply, against the lane's share of 1.0%. The top has M8 and M9 straps over
+the whole die, joined to every lane's M5 straps through via stacks, and its own
+M1, M2 and M5 grid in the bands, columns and channels. The static drop limit of
+3% per rail is shared as 1.0% in the lane and 2.0% at the top, because the two
+add. Each register file counts 1.0 mW at full rate, as the specification
+states; sign-off adds that to the power that the register file's typical-only
+view gives, so every drop figure below is an estimate.
+
+The register files need more. Their supply pins are horizontal M4 bars 8.17 um
+long, and straps at 10.08 um cross each 8.36 um wide file once per net, so each
+file was fed through a single column of vias at one end of its bars. At the
+power that the workload gives each file (6.0 mW, from the typical-only view),
+this dropped 10.8 mV (1.55%) on VDD and 9.55 mV (1.36%) on VSS. Over the macro
+row and the channel east of it, up to 46 um from the west edge, the straps are
+therefore five times as dense: 2.016 um apart on each net, with VDD and VSS
+alternating 1.008 um apart on the lattice of the regular straps. Each file is
+then crossed by four straps of each net. Every strap runs the full height of
+the lane and is a supply pin, so the top's via stacks reach the new straps as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane static drop (estimate)
+     - VDD
+     - VSS
+   * - Straps at 10.08 um only
+     - 1.55% (10.8 mV), register file 0
+     - 1.36% (9.55 mV), register file 1
+   * - Dense straps over the macro row
+     - 0.56% (3.92 mV), a clock buffer
+     - 0.56% (3.92 mV), a clock buffer
+
+The register files themselves now drop at most 1.9 mV. The figures come from
+sign-off's power and drop checks on the routed lane (runs S1 and S3 in
+``runs/runs.rst``), with the register files' power from their typical-only view.
 
 Clock trees
 -----------
@@ -523,13 +553,36 @@ both clocks. That leaves the lane at least 200 ps of margin on the core clock
 and 450 ps on the ADC clock, and the top at least 250 ps.
 
 Scan ports are different. Chains 4N to 4N + 3 of the top enter lane N with
-no register between, so the outside part is the top port's own quarter of the
-period, about 250 ps of buffered wire from the south edge to the farthest lane
-(about 500 um), and 30 ps of skew. Against about 100 ps inside, half of the
-rest gives 73% of the period for a core chain in ``func``, 69% for the ADC
-chain and 65% in ``shift``. We use 70% in every mode. The core chains are
-then the tightest case, with about 50 ps of margin at the top and 100 ps in
-the lane.
+no register between, and the top's ports keep a quarter of the period. The
+first split assumed 250 ps of buffered wire from the south edge to the
+farthest lane and gave both directions 70%. The top's sign-off (run
+S2) found 380 to 460 ps instead, and lanes 5 to 7 missed setup at the
+slow corner by up to 46.6 ps on the scan inputs and 15.6 ps on the scan
+outputs.
+
+Inside the lane, each core chain's input then carried about 117 ps of hold
+buffers. Its minimum delay was zero, and the chain's first flop is clocked
+28 ps after the mean arrival at the fast corner. The top's shortest scan wire,
+into lane 0, takes 58 ps at the fast corner, so we give the core chains'
+inputs a minimum delay of 50 ps. The lane then repairs no hold on them, and
+the top pads its own short wires where a lane's timing view asks for it.
+
+Without the hold buffers, a core chain's input takes 95 to 105 ps inside the
+lane at the slow corner: the port, up to 40 um of wire from the north edge to
+the chain's first flop, setup, and that flop's capture edge, which comes early
+against the mean because of the 5% derate. We give the outside 80% of the
+period, which leaves the lane 126 ps and some margin for the tree from one
+build to the next (a trial at 82% missed by 2 ps). A core chain's output takes
+130 to 150 ps inside the lane, most of it the last flop's clock to output
+(about 90 ps with its functional load), so the outputs keep 70%. The ADC chain's input comes from the top's
+capture register beside the lane, and both ADC chain ports keep 70%.
+
+With these budgets, the top's sign-off (run S4) meets the scan
+outputs of every lane (worst +25.8 ps) and the scan inputs of lanes 0 to 6.
+Lane 7 still misses by 42.7 ps on its inputs, because the outside part there
+is 640 to 680 ps from the lane's mean clock arrival (86 to 92% of the period),
+of which 400 to 430 ps is the wire. No split closes this with the lane's own
+95 to 105 ps, so the wire to lane 7 must get faster.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +600,11 @@ the lane.
      - ``adc_clk``
      - 50%: 602.35 ps (``shift`` 2000 ps)
      - 0
-   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``scan_in[2:0]``
+     - ``core_clk``
+     - 80%: 592.59 ps (``shift`` 3200 ps)
+     - 50 ps
+   * - ``scan_out[2:0]``
      - ``core_clk``
      - 70%: 518.52 ps (``shift`` 2800 ps)
      - 0
@@ -556,8 +613,8 @@ the lane.
      - 70%: 843.29 ps (``shift`` 2800 ps)
      - 0
 
-The minimum delays are zero, so the top's launch register must not change its
-output before the lane's mean clock edge. Where the two trees differ by more
+Apart from the core chains' inputs, the minimum delays are zero, so the top's
+launch register must not change its output before the lane's mean clock edge. Where the two trees differ by more
 than the launch register's fastest clock to output, the top repairs hold
 against the lane's timing view. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and
 outputs drive 4 fF, a register of the top and a short channel wire.

@@ -90,6 +90,19 @@ $(3)/final.gds: $(3)/final.def
 	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $(4)/6_final.gds
 	cp $(4)/6_final.gds $(3)/final.gds
 
+# ECO
+# Setup and hold are repaired once more on the routed database, with only new
+# and resized cells legalized and only their nets routed again.
+.PHONY: $(1)-eco
+$(1)-eco: $(3)/eco.def
+
+$(3)/eco.def: $(3)/final.def $(FLOW_DIR)/common/eco.tcl
+	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_DB=6_final.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=7_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' > $(3)/eco.log 2>&1 \
+	  || (tail -20 $(3)/eco.log; exit 1)
+	cp $(4)/7_eco.def $(3)/eco.def
+	cp $(4)/7_eco.v $(3)/eco.v
+
 $(1)-report: $(4)/3_place.odb
 	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc run RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=report_placed REPORT_STAGE=3_place REPORT_FILE=$(3)/placed_timing.rpt \

@@ -11,19 +11,25 @@ name = "shift"
 sdc = ["constraints/asrc_lane.sdc"]
 
 # PORT BUDGETS
-# Functional ports meet a register of the top beside the lane's edge, and scan
-# ports run to the top's south edge (doc/plan.rst, Partition budgets).
+# Functional ports and the ADC chain's input meet a register of the top beside
+# the lane's edge, and the core chains run to the top's south edge (doc/plan.rst,
+# Partition budgets). The scan entries stand ahead of the default, so that the
+# core chains' minimum input delay of 50 ps binds for them.
+[[timing.port]]
+name = "scan_in[3]"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [6.75, 80.0]
+output_pct = [0.0, 70.0]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
-
-[[timing.port]]
-name = "scan_*"
-input_pct = [0.0, 70.0]
-output_pct = [0.0, 70.0]
 
 # MACROS
 [[macro]]

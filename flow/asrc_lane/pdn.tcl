@@ -13,6 +13,32 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid lane -layer M5 -width $::env(LANE_STRAP_WIDTH) -pitch $::env(LANE_STRAP_PITCH) \
   -spacing [expr {$::env(LANE_STRAP_PITCH) / 2.0 - $::env(LANE_STRAP_WIDTH)}] \
   -offset $::env(LANE_STRAP_OFFSET) -extend_to_boundary
+
+# MACRO ROW STRAPS
+# A register file's M4 supply bars are 8.17 um long and the straps above cross
+# each file only once, so the bars alone dropped over 1% of the supply. Over the
+# macro row and its last channel, the straps are placed five times as densely on
+# the same lattice, full height, so that they stay supply pins for the top.
+set block [ord::get_db_block]
+set row_end 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set right [ord::dbu_to_microns [[$inst getBBox] xMax]]
+    set row_end [expr {max($row_end, $right + $::env(MACRO_CHANNEL))}]
+  }
+}
+set step [expr {$::env(LANE_STRAP_PITCH) / 10.0}]
+set first [expr {-int(floor($::env(LANE_STRAP_OFFSET) / $step))}]
+for {set k $first} {$::env(LANE_STRAP_OFFSET) + $k * $step <= $row_end} {incr k} {
+  set x [expr {$::env(LANE_STRAP_OFFSET) + $k * $step}]
+  if {$k % 5 == 0 || $x < $::env(LANE_STRAP_WIDTH)} {
+    continue
+  }
+  set net [expr {$k % 2 == 0 ? "VSS" : "VDD"}]
+  add_pdn_stripe -grid lane -layer M5 -width $::env(LANE_STRAP_WIDTH) -pitch $::env(LANE_STRAP_PITCH) \
+    -offset [format %.3f $x] -number_of_straps 1 -nets $net -extend_to_boundary
+}
+
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 
