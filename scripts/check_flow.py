@@ -31,10 +31,11 @@ def pending_rows(path):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
-        key = text.split()[0]
-        if key.count(":") < 1:
-            fail(f"{path}:{number}: cannot parse: {text}")
-        rows.append(key)
+        words = text.split(None, 1)
+        if len(words) < 2:
+            fail(f"{path}:{number}: a row needs a key and its reason: {text}")
+        # Keys without a colon are the project's own checks, not sign-off's.
+        rows.append(words[0])
     return rows
 
 
