@@ -25,8 +25,9 @@ First review
      - high
      - ``axi_clk`` enters on its own north port from the chip's divider; the
        SDC puts its edges on ``core_clk``'s. The block has no divider.
-     - Sign-off timing of the AXI ports against ``axi_clk`` in both modes;
-       the testbench drives ``axi_clk`` rising with ``core_clk``.
+     - Sign-off timing of the AXI ports against ``axi_clk`` in both modes
+       (met, run S4); the testbench drives ``axi_clk`` rising with
+       ``core_clk``.
    * - R2
      - The slip band ignored the read-ahead and the synchronized pointer's
        age, so a prefetch could meet a write at the empty end and the writer
@@ -60,7 +61,8 @@ First review
      - high
      - M5 straps at about 10 um pitch across the whole lane, which are also
        its power pins.
-     - Sign-off ``ir`` at the lane (1.0%) and at the top (2.0%).
+     - Sign-off ``ir`` at the lane (0.56% against 1.0%, run S3) and at the
+       top (1.17% against 2.0%, run S2).
    * - R6
      - The common-mode path into each lane's ratio is 12 or more cycles long,
        against the 8-cycle limit.
@@ -81,13 +83,14 @@ First review
      - low
      - Only the reset synchronizers stay off the chains; ``test_mode``
        releases their outputs.
-     - Scan shift simulation; four-state reset check.
+     - Scan shift simulation of every chain (``make lane-scan top-scan``);
+       four-state reset check (``make reset-check``).
    * - R9
      - A synchronized reset released in the north band was used across the
        die, so regions left reset on different cycles.
      - low
      - Each region of the top synchronizes its own resets.
-     - Testbench run ``reset_min``.
+     - Testbench runs ``reset_sweep`` (three seeds) and ``core_reset``.
    * - R10
      - The throughput figure measured the stimulus.
      - low
@@ -116,7 +119,8 @@ Second reading
      - The integration notes give a maximum skew of 20 ps between the two
        ports, and the SDC adds it to the setup and hold uncertainty between
        the two clocks, in both directions and at both corners.
-     - Sign-off timing of the paths between ``core_clk`` and ``axi_clk``.
+     - Sign-off timing of the paths between ``core_clk`` and ``axi_clk``
+       (met, run S4).
    * - S2
      - Recentering after an empty-end slip sent already delivered samples
        again with valid high, and a stopped ADC clock repeated them forever.
@@ -131,5 +135,5 @@ Second reading
      - medium
      - The register bank clamps kp to 17..21, ki to 4..9 and the tracker's
        shift to 7..12, which keeps kc at most a tenth of 20 kp.
-     - ``model/loop.py`` at the corners of the ranges; testbench run ``axi``
-       (clamps).
+     - ``model/loop.py`` at the corners of the ranges; testbench run
+       ``registers`` (clamps).

@@ -131,3 +131,33 @@ files have a typical-only view: they are estimates.
      - 0
      - 53.9%
      - ``2026-12-25-lane-signoff-1.rst``
+   * - S2
+     - top A
+     - sign-off
+     - -46.6 (scan paths)
+     - -160
+     - +8.4
+     - 0
+     - 0
+     - 75%
+     - ``2026-12-25-top-signoff-1.rst``
+   * - S3
+     - lane
+     - sign-off, power and drop
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - drop 0.56% per rail
+     - ``2026-12-25-scan-budgets-and-drop.rst``
+   * - S4
+     - lane and top A
+     - sign-off, timing group
+     - lane +12.7; top -42.7 (lane 7 scan inputs)
+     - top -77.3
+     - lane +7.5; top +8.4
+     - 0
+     - 0
+     - unchanged
+     - ``2026-12-25-scan-budgets-and-drop.rst``
