@@ -53,6 +53,17 @@ Port timing
 
 Delays count from the mean clock arrival at the block's port registers.
 
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide at a pitch of
+20.16 um per layer, over the whole die. The chip's bumps or upper grid join
+them on M9. The static drop limit of 3% per rail is shared as 2.0% for the
+top's grid and 1.0% inside each lane. Fed over all its M9 straps, the top
+drops 1.17% on VDD and 0.73% on VSS, and a lane 0.56% on each rail (estimates
+on the register files' typical-only view). The chip's grid above the block is
+not included.
+
 Test
 ----
 
