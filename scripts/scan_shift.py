@@ -57,6 +57,17 @@ def chain_lengths(record, block_record):
     blocks_seen = set()
     for chain in read_record(record):
         index = port_index(chain["start"])
+        start = re.fullmatch(r"(\w+)/scan_out\[(\d+)\]", chain["start"])
+        if start:
+            # A segment that leaves a block: the block's chain comes first.
+            index = port_index(chain["end"])
+            if index is None:
+                fail(f"chain from {chain['start']} ends at {chain['end']}, not at a scan_out port")
+            if not block:
+                fail(f"chain {index} leaves {chain['start']} but no block record is given")
+            lengths[index] = block[int(start.group(2))] + chain["length"]
+            blocks_seen.add((start.group(1), int(start.group(2))))
+            continue
         if index is None:
             fail(f"chain starts at {chain['start']}, not at a scan_in port")
         end = re.fullmatch(r"(\w+)/scan_in\[(\d+)\]", chain["end"])

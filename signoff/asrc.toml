@@ -33,9 +33,9 @@ reason = "each lane takes its raw core and ADC resets at its own pins and synchr
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "axi_rst_n", "adc*_rst_n"]
+from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "raw resets, each into the reset synchronizers of the top's regions and of the lanes"
+reason = "raw resets, each into the reset synchronizers of the top's own regions"
 
 [[crossing]]
 scheme = "other"

@@ -57,14 +57,14 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 # lane's capture registers in the west column before it enters the lane.
 export SCAN_CHAINS = {core_clk scan_in[32] scan_out[32]}
 export SCAN_CHAINS += {axi_clk scan_in[33] scan_out[33]}
-export SCAN_CHAINS += {adc0_clk scan_in[3] u_lane0/scan_in[3]}
-export SCAN_CHAINS += {adc1_clk scan_in[7] u_lane1/scan_in[3]}
-export SCAN_CHAINS += {adc2_clk scan_in[11] u_lane2/scan_in[3]}
-export SCAN_CHAINS += {adc3_clk scan_in[15] u_lane3/scan_in[3]}
-export SCAN_CHAINS += {adc4_clk scan_in[19] u_lane4/scan_in[3]}
-export SCAN_CHAINS += {adc5_clk scan_in[23] u_lane5/scan_in[3]}
-export SCAN_CHAINS += {adc6_clk scan_in[27] u_lane6/scan_in[3]}
-export SCAN_CHAINS += {adc7_clk scan_in[31] u_lane7/scan_in[3]}
+export SCAN_CHAINS += {adc0_clk u_lane0/scan_out[3] scan_out[3]}
+export SCAN_CHAINS += {adc1_clk u_lane1/scan_out[3] scan_out[7]}
+export SCAN_CHAINS += {adc2_clk u_lane2/scan_out[3] scan_out[11]}
+export SCAN_CHAINS += {adc3_clk u_lane3/scan_out[3] scan_out[15]}
+export SCAN_CHAINS += {adc4_clk u_lane4/scan_out[3] scan_out[19]}
+export SCAN_CHAINS += {adc5_clk u_lane5/scan_out[3] scan_out[23]}
+export SCAN_CHAINS += {adc6_clk u_lane6/scan_out[3] scan_out[27]}
+export SCAN_CHAINS += {adc7_clk u_lane7/scan_out[3] scan_out[31]}
 export SCAN_STRIP = 4.0
 export SCAN_RECORD = $(RESULTS_DIR)/scan_chains.txt
 

@@ -117,7 +117,8 @@ proc scan_untie {net} {
     }
     set upstream [scan_driver [[$inst findITerm A] getNet]]
     if {$upstream eq "NULL"} {
-      utl::error FLW 933 "[$net getName] is driven through [$inst getName], not from a tie."
+      # A block pin that now starts a segment was taken off this buffer chain.
+      break
     }
     set inst [$upstream getInst]
   }
@@ -216,6 +217,23 @@ foreach segment $record {
   lassign $segment clock start end members
   set length [llength $members]
 
+  # Segment start: a port, or a block's scan output, which leaves the port net
+  # that it drove in the RTL for a net of its own
+  lassign [scan_target $start] kind target
+  if {$kind eq "bterm"} {
+    set net [$target getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $start]
+      $target connect $net
+    }
+  } elseif {[$target isOutputSignal]} {
+    $target disconnect
+    set net [odb::dbNet_create $block "scan_start_[string map {/ _ [ _ ] _} $start]"]
+    $target connect $net
+  } else {
+    utl::error FLW 937 "Scan chains start at ports or block outputs, not at $start."
+  }
+
   # Segment end: a port or a block pin gets a net of its own from the end cell
   set end_name "scan_end_[string map {/ _ [ _ ] _} $end]"
   lassign [scan_target $end] kind target
@@ -236,16 +254,6 @@ foreach segment $record {
   [$end_cell findITerm A] connect [[$last findITerm QN] getNet]
   [$end_cell findITerm Y] connect $end_net
 
-  # Segment start
-  lassign [scan_target $start] kind target
-  if {$kind ne "bterm"} {
-    utl::error FLW 937 "Scan chains start at ports, not at $start."
-  }
-  set net [$target getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $start]
-    $target connect $net
-  }
   set previous $net
   foreach inst $members {
     set si [$inst findITerm SI]
