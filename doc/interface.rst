@@ -118,8 +118,9 @@ Top ports
      - 34
      - per chain
      - south
-     - chain 4N to 4N + 2: lane N core domain; 4N + 3: lane N ADC domain;
-       32: top core domain; 33: top AXI domain
+     - chain 4N to 4N + 2: lane N core domain; 4N + 3: lane N ADC domain,
+       through the lane and then its capture registers; 32: top core domain;
+       33: top AXI domain
 
 Lane ports
 ----------

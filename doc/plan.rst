@@ -368,8 +368,9 @@ Scan
 ----
 
 Scan chains are built per clock domain. Each lane has three core-domain
-chains and one ADC-domain chain; the ADC chain continues through the top's
-capture registers of that lane. The top adds one core-domain chain and one
+chains and one ADC-domain chain; at the top each lane's ADC chain leaves the
+lane and continues through that lane's capture registers to its port, so the
+lane's scan input stays tied to the top's port as in the RTL. The top adds one core-domain chain and one
 AXI-domain chain. Every clock gate takes ``scan_en`` on its test enable. Only
 the reset synchronizers' flip-flops are left off the chains.
 

@@ -34,7 +34,8 @@ Causes and what followed:
 - Equivalence. Each ADC chain runs from its south-edge port through the lane's
   capture registers into the lane's ``scan_in[3]``, which the RTL ties to the
   port, so with scan held off those 8 lane pins differ. The chain must start
-  in the lane and end through the capture registers at the port. Open.
+  in the lane and end through the capture registers at the port. Done
+  afterwards (``2026-12-25-adc-chain-order.rst``).
 - Slack. Scan paths to and from lanes 5 to 7 (``2026-12-25-scan-budgets-and-drop.rst``):
   the outputs now pass, lane 7's inputs remain. Open.
 - Routing. The flow's router reported no violation, but sign-off's checker

@@ -161,3 +161,23 @@ files have a typical-only view: they are estimates.
      - 0
      - unchanged
      - ``2026-12-25-scan-budgets-and-drop.rst``
+   * - S5
+     - top A
+     - sign-off, logic and timing groups
+     - -119.6 (lane 7 scan inputs)
+     - -225
+     - +7.8
+     - 0
+     - 0
+     - unchanged
+     - ``2026-12-25-adc-chain-order.rst``
+   * - S6
+     - lane
+     - sign-off, whole: SIGNOFF PASS
+     - +12.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 53.9%
+     - ``2026-12-25-lane-signoff-pass.rst``
