@@ -41,10 +41,14 @@ Causes and what followed:
 - Routing. The flow's router reported no violation, but sign-off's checker
   finds an end-of-line keep-out violation at nearly every top wire that ends
   on a lane pin, on M4 at the east edge and on M5 at the north edge, against
-  the lane instance. The lane's abstract keeps its obstruction right up to
-  its pins, so a top wire's line end at a pin sits inside the keep-out of the
-  obstruction beside it. The abstract needs a keep-out margin around each pin,
-  or the lanes' pins a clearance in the lane's own layout. Open.
+  the lane instance. The lane's abstract keeps the lane's drawn metal near
+  its edge as obstruction, including the lane's own wire of each pin's net
+  where it leaves the pin (128 obstruction rectangles even coincide exactly
+  with pin rectangles), so a top wire's line end at a pin sits inside the
+  keep-out of an obstruction that is really the same net. The abstract should
+  leave the pins' own nets out of the obstruction near the edge, or carry them
+  as pin geometry. This reading comes from the abstract alone and has not been
+  tried yet. Open.
 
 The run was made on copies of the outputs of the time, so the later lane
 (dense straps, new scan budgets) is not in it.
