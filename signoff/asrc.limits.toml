@@ -76,3 +76,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_lane_msps"
 min = 26562.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 142760
