@@ -25,6 +25,7 @@ TOP_NETLIST = $(BUILD)/asrc/synth/asrc.v
 LANE_VIEWS = $(BUILD)/asrc_lane
 LANE_LEF = $(LANE_VIEWS)/asrc_lane.lef
 LANE_SLOW_LIB = $(LANE_VIEWS)/asrc_lane_slow.lib
+LANE_TYPICAL_LIB = $(LANE_VIEWS)/asrc_lane_typical.lib
 LANE_FAST_LIB = $(LANE_VIEWS)/asrc_lane_fast.lib
 SYNTH_ENV = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_THREADS=$(THREADS) SDC_READ_DIR=$(SIGNOFF_HOME) SLVT_DONT_USE='$(SLVT_DONT_USE)'
 
@@ -55,7 +56,8 @@ CTS_ARGS = -max_skew 25
 
 # A partition's LEF keeps its shapes as drawn within two microns of the edge,
 # so that the pins can be reached on their own layer, and is closed inside.
-ABSTRACT_LEF_ARGS = -bloat_factor 0 -edge_detail 2.0
+ABSTRACT_EDGE = 2.0
+ABSTRACT_LEF_ARGS = -bloat_factor 0 -edge_detail $(ABSTRACT_EDGE)
 
 # Settings of the router's own, which the top's hooks read
 ROUTER_SETTINGS = $(ROOT)/tools/router_settings.tcl
@@ -78,8 +80,8 @@ reset-check:
 # EQUIVALENCE
 # The last netlist of each level's layout flow against its RTL. The scan chains
 # are stitched in layout: scan_en is held at 0, scan_out is left out of both
-# designs, and at the top the lanes' ADC scan inputs are tied back to their
-# ports as in the RTL (the chains are checked by the scan shift simulation).
+# designs, and at the top the lanes' scan inputs are tied back to their ports
+# as in the RTL (the chains are checked by the scan shift simulation).
 # Register files and lanes are boxes, compared at their pins. The check runs in
 # the physical folder, not through the build link, with its inputs one below.
 comma = ,
@@ -90,7 +92,7 @@ TOP_EQUIV = $(BUILD)/asrc/equiv
 LANE_FINAL_NETLIST = $(BUILD)/asrc_lane/final.v
 TOP_FINAL_NETLIST = $(BUILD)/asrc/final.v
 TOP_CLOCKS = 'core_clk', 'axi_clk'$(foreach lane,0 1 2 3 4 5 6 7,$(comma) 'adc$(lane)_clk')
-TOP_SCAN_PINS = $(foreach lane,0 1 2 3 4 5 6 7,--pin u_lane$(lane) scan_in 3 4 'scan_in[$(shell echo $$((4 * $(lane) + 3)))]')
+TOP_SCAN_PINS = $(foreach lane,0 1 2 3 4 5 6 7,$(foreach chain,0 1 2 3,--pin u_lane$(lane) scan_in $(chain) 4 'scan_in[$(shell echo $$((4 * $(lane) + $(chain))))]'))
 
 # folder, top, clocks
 define EQUIV_JOB
@@ -138,19 +140,23 @@ top-equiv: $(TOP_FINAL_NETLIST)
 # Each mode and corner times the routed top with the eight routed lanes in
 # place of their views, from the flow's extracted parasitics of each level.
 # It reads the finished layouts and never rebuilds them.
-FLAT_DIR = $(BUILD)/flat
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
 
-.PHONY: flat-timing
-flat-timing:
-	mkdir -p $(FLAT_DIR)
+# target, folder, top work folder, top results folder
+define FLAT_RULE
+.PHONY: $(1)
+$(1):
+	mkdir -p $(2)
 	status=0; for run in $(FLAT_RUNS); do \
-	  FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_PLATFORM=$(PLATFORM_DIR) \
-	  FLAT_LANE_NETLIST=$(LANE_WORK)/final.v FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
-	  FLAT_TOP_NETLIST=$(TOP_WORK)/final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_TOP_SDC=$(TOP_SDC) \
-	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
-	  grep -h "FLAT TIMING" $(FLAT_DIR)/$$run.log || { echo "FLAT TIMING FAIL: $$run printed no result"; status=1; }; \
-	done; exit $$status
+	  FLAT_MODE=$$$${run%-*} FLAT_CORNER=$$$${run#*-} FLAT_PLATFORM=$$(PLATFORM_DIR) \
+	  FLAT_LANE_NETLIST=$$(LANE_WORK)/final.v FLAT_LANE_SPEF=$$(LANE_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(3)/final.v FLAT_TOP_SPEF=$(4)/6_final.spef FLAT_TOP_SDC=$$(TOP_SDC) \
+	  $$(PNR_EXE) -exit -no_init -threads $$(THREADS) $$(ROOT)/scripts/flat_timing.tcl > $(2)/$$$$run.log 2>&1 || status=1; \
+	  grep -h "FLAT TIMING" $(2)/$$$$run.log || { echo "FLAT TIMING FAIL: $$$$run printed no result"; status=1; }; \
+	done; exit $$$$status
+endef
+$(eval $(call FLAT_RULE,flat-timing,$$(BUILD)/flat,$$(TOP_WORK),$$(TOP_RESULTS)))
+$(eval $(call FLAT_RULE,flat-timing-b,$$(BUILD)/flat_b,$$(TOP_B_WORK),$$(TOP_B_RESULTS)))
 
 # ECO
 # The ECO's hold repair pads only the ends that miss the margin. Without this
