@@ -23,10 +23,10 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc_lane/config.mk WORK_HOME=$(LA
   LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_WORK) OUTLINE=A ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
-  LANE_GDS=$(LANE_WORK)/final.gds
+  LANE_GDS=$(LANE_WORK)/final.gds LANE_SCAN_RECORD=$(LANE_RESULTS)/scan_chains.txt
 TOP_B_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_B_WORK) OUTLINE=B ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
-  LANE_GDS=$(LANE_WORK)/final.gds
+  LANE_GDS=$(LANE_WORK)/final.gds LANE_SCAN_RECORD=$(LANE_RESULTS)/scan_chains.txt
 
 # level name, flow command, work folder, results folder, netlist, constraints,
 # picture width, configuration folder
@@ -150,7 +150,7 @@ SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wild
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 REGFILE_MODEL = $(ROOT)/rtl/models/fakeregfile_64x64.sv
 
-.PHONY: lane-scan top-scan
+.PHONY: lane-scan top-scan top-b-scan
 lane-scan: $(LANE_WORK)/final.def
 	python3 $(ROOT)/scripts/scan_shift.py --top asrc_lane --netlist $(LANE_WORK)/final.v \
 	  --record $(LANE_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBS) --model $(REGFILE_MODEL) \
@@ -160,6 +160,11 @@ top-scan: $(TOP_WORK)/final.def $(LANE_WORK)/final.def
 	python3 $(ROOT)/scripts/scan_shift.py --top asrc --netlist $(LANE_WORK)/final.v $(TOP_WORK)/final.v \
 	  --record $(TOP_RESULTS)/scan_chains.txt --block-record $(LANE_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBS) \
 	  --model $(REGFILE_MODEL) --work $(TOP_WORK)/scan_shift --sim '$(SIM)'
+
+top-b-scan: $(TOP_B_WORK)/final.def $(LANE_WORK)/final.def
+	python3 $(ROOT)/scripts/scan_shift.py --top asrc --netlist $(LANE_WORK)/final.v $(TOP_B_WORK)/final.v \
+	  --record $(TOP_B_RESULTS)/scan_chains.txt --block-record $(LANE_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBS) \
+	  --model $(REGFILE_MODEL) --work $(TOP_B_WORK)/scan_shift --sim '$(SIM)'
 
 # PICTURES
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

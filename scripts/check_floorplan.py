@@ -7,7 +7,7 @@ import tomllib
 from defread import covers, fail, overlaps, read_def, read_lef_sizes
 from check_utilization import utilization
 
-USAGE = "usage: check_floorplan.py DEF CONFIG LIMITS OUTLINE LEF.. [--reference DEF]"
+USAGE = "usage: check_floorplan.py DEF CONFIG LIMITS OUTLINE LEF.. [--reference DEF] [--routed]"
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 failures = []
@@ -21,9 +21,10 @@ def check(condition, message):
 def read_config(path):
     settings = {}
     try:
-        lines = open(path).read().splitlines()
+        text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+    lines = re.sub(r"\\\n", " ", text).splitlines()
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if not text or text.startswith("#"):
@@ -86,6 +87,10 @@ def expected_top_side(name):
 
 def main(argv):
     reference = None
+    # The router's final DEF no longer carries the routing blockages, so on a
+    # routed layout only its cells and wires are held out of the keep-out.
+    routed = "--routed" in argv
+    argv = [word for word in argv if word != "--routed"]
     if "--reference" in argv:
         position = argv.index("--reference")
         reference = argv[position + 1]
@@ -201,7 +206,7 @@ def main(argv):
         print(f"keep-out {width:.2f} x {height:.2f} um")
         check(any(kind == "PLACEMENT" and not soft and covers(box, keepout) for kind, _, box, soft in design["blockages"]),
               "no hard placement blockage covers the keep-out")
-        for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
+        for layer in () if routed else ("M1", "M2", "M3", "M4", "M5", "M6"):
             check(any(kind == "LAYER" and name == layer and covers(box, keepout) for kind, name, box, _ in design["blockages"]),
                   f"no {layer} routing blockage covers the keep-out")
         for name, (master, place) in components.items():

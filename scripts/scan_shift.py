@@ -55,31 +55,35 @@ def chain_lengths(record, block_record):
         for chain in read_record(block_record):
             block[port_index(chain["start"])] = chain["length"]
     blocks_seen = set()
+    entered = {}
     for chain in read_record(record):
         index = port_index(chain["start"])
         start = re.fullmatch(r"(\w+)/scan_out\[(\d+)\]", chain["start"])
+        end = re.fullmatch(r"(\w+)/scan_in\[(\d+)\]", chain["end"])
         if start:
             # A segment that leaves a block: the block's chain comes first.
             index = port_index(chain["end"])
             if index is None:
                 fail(f"chain from {chain['start']} ends at {chain['end']}, not at a scan_out port")
-            if not block:
-                fail(f"chain {index} leaves {chain['start']} but no block record is given")
-            lengths[index] = block[int(start.group(2))] + chain["length"]
-            blocks_seen.add((start.group(1), int(start.group(2))))
-            continue
-        if index is None:
+            through = (start.group(1), int(start.group(2)))
+        elif index is None:
             fail(f"chain starts at {chain['start']}, not at a scan_in port")
-        end = re.fullmatch(r"(\w+)/scan_in\[(\d+)\]", chain["end"])
-        if end:
-            if not block:
-                fail(f"chain {index} enters {chain['end']} but no block record is given")
-            lengths[index] = chain["length"] + block[int(end.group(2))]
-            blocks_seen.add((end.group(1), int(end.group(2))))
+        elif end:
+            through = (end.group(1), int(end.group(2)))
         elif port_index(chain["end"]) == index:
-            lengths[index] = chain["length"]
+            through = None
         else:
             fail(f"chain from {chain['start']} ends at {chain['end']}")
+        if through:
+            if not block:
+                fail(f"chain {index} passes {through[0]} but no block record is given")
+            if entered.get(index, through) != through:
+                fail(f"chain {index} enters {entered[index]} and leaves {through}")
+            entered[index] = through
+            blocks_seen.add(through)
+        lengths[index] = lengths.get(index, 0) + chain["length"]
+    for index, (name, chain) in entered.items():
+        lengths[index] += block[chain]
     # The lanes' other chains run straight from the top's ports (chain 4N + k
     # into lane N's chain k).
     for name in sorted({name for name, _ in blocks_seen}):

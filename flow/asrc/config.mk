@@ -53,10 +53,17 @@ export SKIP_REPORT_METRICS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
 # SCAN
-# The top's own core and AXI chains, and each lane's ADC chain led through the
-# lane's capture registers in the west column before it enters the lane.
+# Each lane's core chains run from their south-edge ports through the top's own
+# core registers, one in each channel on the way, and back the same way, so
+# that no scan wire spans more than about one lane. The top's core and AXI
+# chains take the rest of their registers; each lane's ADC chain is led
+# through the lane's capture registers in the west column before it enters the
+# lane.
 export SCAN_CHAINS = {core_clk scan_in[32] scan_out[32]}
 export SCAN_CHAINS += {axi_clk scan_in[33] scan_out[33]}
+export SCAN_CHAINS += $(foreach lane,0 1 2 3 4 5 6 7,$(foreach chain,0 1 2,\
+  {core_clk scan_in[$(shell echo $$((4 * $(lane) + $(chain))))] u_lane$(lane)/scan_in[$(chain)]} \
+  {core_clk u_lane$(lane)/scan_out[$(chain)] scan_out[$(shell echo $$((4 * $(lane) + $(chain))))]}))
 export SCAN_CHAINS += {adc0_clk u_lane0/scan_out[3] scan_out[3]}
 export SCAN_CHAINS += {adc1_clk u_lane1/scan_out[3] scan_out[7]}
 export SCAN_CHAINS += {adc2_clk u_lane2/scan_out[3] scan_out[11]}
@@ -65,6 +72,9 @@ export SCAN_CHAINS += {adc4_clk u_lane4/scan_out[3] scan_out[19]}
 export SCAN_CHAINS += {adc5_clk u_lane5/scan_out[3] scan_out[23]}
 export SCAN_CHAINS += {adc6_clk u_lane6/scan_out[3] scan_out[27]}
 export SCAN_CHAINS += {adc7_clk u_lane7/scan_out[3] scan_out[31]}
+export SCAN_PATH_CLOCKS = core_clk axi_clk
+export SCAN_STEP = 40.0
+export SCAN_BLOCK_RECORD = $(LANE_SCAN_RECORD)
 export SCAN_STRIP = 4.0
 export SCAN_RECORD = $(RESULTS_DIR)/scan_chains.txt
 
