@@ -136,12 +136,13 @@ $(TOP_WORK)/final.gds $(TOP_B_WORK)/final.gds: $(LANE_WORK)/final.gds
 .PHONY: lane-abstract
 lane-abstract: $(LANE_SLOW_LIB)
 
-$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_WORK)/final.def
+$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_WORK)/final.def $(FLOW_DIR)/common/abstract_pins.py
 	for corner in slow typical fast; do \
 	  $(LANE_FLOW) -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc run CORNERS=$$corner SDC_VIEWS=1 \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_STAGE=6_final \
 	    ABSTRACT_DIR=$(LANE_VIEWS) > $(LANE_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	python3 $(FLOW_DIR)/common/abstract_pins.py $(LANE_LEF) $(ABSTRACT_EDGE) > $(LANE_WORK)/abstract_pins.log
 
 # SCAN SHIFT
 # Every chain of the routed netlist is shifted in the simulator, with cell
