@@ -140,7 +140,7 @@
       "tb"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 13,
+    "seconds": 19,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",

@@ -60,7 +60,7 @@
       "tb"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 13,
+    "seconds": 16,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",

@@ -137,3 +137,68 @@ Second reading
        shift to 7..12, which keeps kc at most a tenth of 20 kp.
      - ``model/loop.py`` at the corners of the ranges; testbench run
        ``registers`` (clamps).
+
+Mutation survivors
+------------------
+
+The mutants below survive every run of the bench. We give the reasoning from
+the RTL instead of a test, because no port shows the first, and no run that
+fits the bench's time reaches the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Mutant
+     - Severity
+     - Reason
+     - Covered by
+   * - M1
+     - ``asrc_lane_read.sv``, address of the buffer read: bit 1 of
+       ``STATE_PRIME`` inverted in the second compare, so it tests for
+       ``STATE_OFF`` (top's mutation check, lane 3).
+     - none
+     - Equivalent. On the edge into PRIME the mutant registers row rn + 2
+       instead of rn - 1 for the first PRIME read, and on an edge into OFF it
+       registers rn - 1 for a read that ``read_enable`` leaves off, because
+       OFF has neither ``prime`` nor ``beat``. The first PRIME read reaches
+       ``next_row`` two edges later and ``current_row`` one edge after that,
+       and the last PRIME cycle loads zero into ``previous_row`` instead of
+       shifting it on, so RUN starts with zero, rn and rn + 1 in the window.
+       The coarse shift loads only for a beat, and the last beat before a
+       slip has left the window before the read returns. The register file's
+       output is therefore never used.
+     - Every run of the bench passes with the mutant in place.
+   * - M2
+     - ``asrc_lane_read.sv``, a bit of ``16'hFFFF`` in the slip count's
+       saturation.
+     - low
+     - Not reached. A slip is declared only in RUN, and WAIT and four PRIME
+       cycles follow it. Within the ADC clock range a full-end slip also needs
+       the buffer to gain about two rows after PRIME at no more than 0.024
+       rows per core cycle, so slips come about 90 core cycles apart and
+       65,535 of them take about 5.8 million cycles (4.3 ms). Even an ADC
+       clock at twice its rate leaves six cycles per slip, 393,210 cycles,
+       against about 28,000 cycles in the longest run. The bench does not
+       reach inside the design to preset the count.
+     - ``slip_full`` and ``slip_empty`` compare every ``LANE_SLIPS`` read
+       with the model's count, which checks the increment and the count
+       below its limit.
+   * - M3
+     - ``asrc_cm_tracker.sv``, bit 0 of either saturation threshold, and bits
+       1 to 16 of the lower threshold ``-29'sd134217728``.
+     - low
+     - Bit 0 is equivalent: it moves only the value equal to the limit,
+       which saturates to itself. The others are not reached. Each tracker
+       update adds the eligible lanes' mean integral shifted by cm_shift, and
+       the bench can hold an integral only at one of its limits. Integrals at
+       their limits never sum to a small positive number: the smallest step
+       up from -2^27 is 4,680 (four lanes at the upper limit, three at the
+       lower, cm_shift 12), so bits 1 to 12 cannot be reached this way, and
+       the bench's approach stops 98,156 above the limit. The upper threshold
+       is reached from above in steps of 1, with one lane at each limit.
+     - ``tracker`` drives cm_corr to both limits and compares every
+       ``CM_CORR`` read with the model. A mutant of each threshold bit, made
+       in a copy of the RTL, fails it from bit 17 up (lower) and from bit 1
+       up (upper).

@@ -639,3 +639,7 @@ all three coverage bars at the lane, and catches 29 of 30 and 20 of 20 drawn
 mutants. From here on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
+Directed phases added to the bench since then (run S7) bring the top's
+coverage to 100% of lines and branches with the RTL unchanged. The mutants
+that still survive are listed with their reasons in ``doc/design_review.rst``.
+

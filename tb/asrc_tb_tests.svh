@@ -228,11 +228,13 @@
 
   // 4. ONE LANE'S ADC RESET ALONE
   localparam int ADC_RESET_LANE = 3;
+  localparam int RESTART_LANE = 0;
   bit adc_reset_window;
+  int adc_reset_window_lane;
   longint adc_reset_window_valids;
 
   always @(negedge core_clk) begin
-    if (adc_reset_window && eq_valid[ADC_RESET_LANE] === 1'b1) begin
+    if (adc_reset_window && eq_valid[adc_reset_window_lane] === 1'b1) begin
       adc_reset_window_valids++;
     end
   end
@@ -258,6 +260,7 @@
     cycles = core_cycle;
     watch_lock = '1 & ~(1 << ADC_RESET_LANE);
     lock_lost = '0;
+    adc_reset_window_lane = ADC_RESET_LANE;
     fork
       pulse_adc_reset(ADC_RESET_LANE, 24, 0.45);
       begin
@@ -314,6 +317,84 @@
     if (data[23:16] !== 8'h00 || data[7:0] !== 8'hFF) begin
       fail($sformatf("SUMMARY 0x%08h once every lane runs again", data));
     end
+    restart_from_row_zero();
+  endtask
+
+  // The release comes just after an adc_clk edge, so the lane leaves OFF while W is still zero and the
+  // rows written from row 0 alone decide when it primes. The start therefore shows the write pointer's
+  // reset value, and the held status shows that the pointer stays at zero.
+  task automatic restart_from_row_zero();
+    localparam int SETPOINT_ROWS = 8;
+    bit [31:0] data;
+    real earliest_ns;
+    real release_ns;
+    real first_valid_ns;
+    bit wait_seen;
+
+    wait_running(1 << RESTART_LANE, 400);
+    wait_core(100);
+
+    // reset in mid-traffic, with the setpoint written while it is held
+    wait_adc_edge(RESTART_LANE);
+    #(0.3);
+    set_adc_reset(RESTART_LANE, 1'b0);
+    wait_core(ADC_STATE_STAGES + OUTPUT_LATENCY + 2);
+    adc_reset_window_lane = RESTART_LANE;
+    adc_reset_window_valids = 0;
+    adc_reset_window = 1'b1;
+    write_register(lane_address(RESTART_LANE, OFFSET_SETPOINT), 32'(32 * SETPOINT_ROWS));
+    for (int k = 0; k < 8; k++) begin
+      expect_read(lane_address(RESTART_LANE, OFFSET_STATUS), 32'h0000_0004,
+                  "LANE_STATUS with the ADC reset held (OFF, W and occupancy at zero)");
+    end
+    read_register(ADDR_SUMMARY, data);
+    if (data[16 + RESTART_LANE] !== 1'b1 || data[RESTART_LANE] !== 1'b0 || data[8 + RESTART_LANE] !== 1'b0) begin
+      fail($sformatf("SUMMARY 0x%08h with the ADC reset of lane %0d held", data, RESTART_LANE));
+    end
+
+    // Release just after a rising edge. The first valid beat then needs rows 0 to 7 written from the third
+    // adc_clk edge on, the pointer's three core edges, PRIME and the output latency.
+    wait_adc_edge(RESTART_LANE);
+    #(0.05);
+    set_adc_reset(RESTART_LANE, 1'b1);
+    adc_reset_window = 1'b0;
+    if (adc_reset_window_valids != 0) begin
+      fail($sformatf("lane %0d sent %0d valid beats while its ADC reset was held", RESTART_LANE,
+                     adc_reset_window_valids));
+    end
+    release_ns = $realtime;
+    earliest_ns = (ADC_RESET_STAGES + SETPOINT_ROWS - 1) * ADC_PERIOD_NS + (3 + PRIME_CYCLES + OUTPUT_LATENCY) *
+                  core_period_ns;
+    wait_seen = 1'b0;
+    first_valid_ns = 0.0;
+    for (int k = 0; k < 200 && first_valid_ns == 0.0; k++) begin
+      @(negedge core_clk);
+      if (!wait_seen && lanes[RESTART_LANE].state == WAIT) begin
+        wait_seen = 1'b1;
+        if (lanes[RESTART_LANE].rn != 0) begin
+          fail($sformatf("lane %0d left OFF at row %0d, so this start does not show the write pointer's reset",
+                         RESTART_LANE, lanes[RESTART_LANE].rn));
+        end
+      end
+      if (eq_valid[RESTART_LANE] === 1'b1) begin
+        first_valid_ns = $realtime;
+      end
+    end
+    if (first_valid_ns == 0.0) begin
+      fail($sformatf("lane %0d sent nothing after its ADC reset", RESTART_LANE));
+    end else if (first_valid_ns - release_ns < earliest_ns) begin
+      fail($sformatf("lane %0d sent its first beat %0.2f ns after the ADC reset's release, before rows 0 to %0d can be written",
+                     RESTART_LANE, first_valid_ns - release_ns, SETPOINT_ROWS - 1));
+    end else begin
+      $display("lane %0d restarted from row 0, first beat %0.2f ns after the release", RESTART_LANE,
+               first_valid_ns - release_ns);
+    end
+    read_register(ADDR_SUMMARY, data);
+    if (data[16 + RESTART_LANE] !== 1'b0) begin
+      fail($sformatf("SUMMARY 0x%08h after the ADC reset of lane %0d ended", data, RESTART_LANE));
+    end
+    read_register(lane_address(RESTART_LANE, OFFSET_STATUS), data);
+    wait_core(200);
   endtask
 
   // 5. RESETS AT MINIMUM LENGTH, RANDOM START
@@ -525,7 +606,7 @@
     bit [31:0] data;
     real target;
 
-    watchdog_ns = 12000.0;
+    watchdog_ns = 30000.0;
     foreach (adc_ppm[n]) begin
       adc_ppm[n] = COMMON_PPM - 150.0 + 300.0 * n / (LANES - 1);
     end
@@ -567,6 +648,75 @@
     restart_lanes(1'b0, 1024, 1024);
     restart_lanes(1'b1, 1792, 256);
     drive_integral_limits();
+
+    // lane 0 alone drives cm_corr to each of its limits
+    for (int n = 1; n < LANES; n++) begin
+      write_register(lane_address(n, OFFSET_CTRL), lane_ctrl_word(1'b0, 1'b1, 19, 9));
+    end
+    drive_correction_limit(1'b1);
+    drive_correction_limit(1'b0);
+  endtask
+
+  // An R_nom far outside the clamp range holds lane 0's ratio at R_MIN for the upper limit or at R_MAX for
+  // the lower one. Its occupancy error then keeps one sign and its integral stays at the same limit between
+  // slips, so at cm_shift 7 each tracker update moves cm_corr by about 2^20. Every CM_CORR read on the way is
+  // compared with the model, and the reads after the limit with the saturated value itself.
+  task automatic drive_correction_limit(bit upper);
+    localparam int HOLD_CYCLES = 4 * TRACKER_INTERVAL;
+    int limit;
+    bit [31:0] limit_word;
+    bit [31:0] data;
+    longint reached_cycle;
+    bit below_seen;
+
+    limit = upper ? INTEGRAL_MAX : INTEGRAL_MIN;
+    limit_word = upper ? 32'h07FF_FFFF : 32'hF800_0000;
+    write_register(ADDR_CM_CTRL, 32'h0000_0700);
+    write_register(lane_address(0, OFFSET_SETPOINT), upper ? 32'd256 : 32'd1792);
+    write_register(lane_address(0, OFFSET_RATIO_NOM), upper ? 32'h0000_0000 : 32'hFFFF_FFFF);
+    for (int k = 0; k < 3000 && lanes[0].integral != limit; k++) begin
+      wait_core(1);
+    end
+    if (lanes[0].integral != limit) begin
+      fail($sformatf("lane 0 integral %0d, not at its limit %0d", lanes[0].integral, limit));
+      return;
+    end
+    expect_read(ADDR_CM_CORR, 32'h0000_0000, "CM_CORR with the tracker disabled");
+
+    // the tracker's way to the limit
+    write_register(ADDR_CM_CTRL, 32'h0000_0701);
+    for (int k = 0; k < 800 && tracker.cm_corr != limit; k++) begin
+      read_register(ADDR_CM_CORR, data);
+    end
+    if (tracker.cm_corr != limit) begin
+      fail($sformatf("cm_corr %0d, not at its limit %0d", tracker.cm_corr, limit));
+      return;
+    end
+
+    // held there over the following updates
+    wait_core(2);
+    reached_cycle = core_cycle;
+    while (core_cycle < reached_cycle + HOLD_CYCLES) begin
+      expect_read(ADDR_CM_CORR, limit_word, "CM_CORR after saturation");
+    end
+    $display("cm_corr held at 0x%08h from cycle %0d", limit_word, reached_cycle);
+
+    // With lane 1 added at its lower integral limit the eligible sum is -1, so each update with both lanes
+    // eligible takes 1 off cm_corr. The first leaves it at 2^27 - 2, just inside the upper threshold.
+    if (upper) begin
+      write_register(lane_address(1, OFFSET_SETPOINT), 32'd1792);
+      write_register(lane_address(1, OFFSET_RATIO_NOM), 32'hFFFF_FFFF);
+      write_register(lane_address(1, OFFSET_CTRL), lane_ctrl_word(1'b1, 1'b1, 19, 9));
+      below_seen = 1'b0;
+      for (int k = 0; k < 600 && !below_seen; k++) begin
+        read_register(ADDR_CM_CORR, data);
+        below_seen = data == 32'h07FF_FFFE;
+      end
+      if (!below_seen) begin
+        fail("CM_CORR never read 0x07FFFFFE with one lane at each integral limit");
+      end
+      write_register(lane_address(1, OFFSET_CTRL), lane_ctrl_word(1'b0, 1'b1, 19, 9));
+    end
   endtask
 
   // Disables every lane with the loop as given, checks that LANE_INTEGRAL reads zero, and restarts the lanes
