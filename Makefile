@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all check model bench early floorplan-check pictures signoff clean
 
@@ -32,12 +33,22 @@ early: lane-place top-place
 	$(SIGNOFF) run signoff/asrc.toml --early $(TOP_WORK)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/asrc.early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off of each, and the
-# project's own checks of what sign-off does not measure.
+# Every level from a clean checkout to GDS, the sign-off of each, the project's
+# own checks of what sign-off does not measure, and the hand-off views. Every
+# step runs even when an earlier one fails, and the target fails at the end.
+# SIGNOFF_FLAGS = --release applies the release bars.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = lane-check top-check top-b-check top-final-check top-b-final-check lane-scan top-scan top-b-scan \
+  reset-check flat-timing flat-timing-b compare-pins
+
 signoff: lane-gds lane-abstract top-gds top-b-gds
-	$(SIGNOFF) run signoff/asrc_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/asrc.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) lane-check top-check top-b-check lane-scan top-scan reset-check flat-timing
+	status=0; \
+	for level in asrc_lane asrc asrc_b; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/asrc_lane $(BUILD)/asrc $(BUILD)/asrc_b $(BUILD)/signoff
+	rm -rf $(BUILD)/asrc_lane $(BUILD)/asrc $(BUILD)/asrc_b $(BUILD)/signoff $(BUILD)/views $(BUILD)/compare_pins

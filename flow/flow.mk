@@ -191,3 +191,13 @@ top-b-check:
 	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_B_WORK)/3_place.def $(FLOW_DIR)/asrc/config.mk \
 	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --reference $(TOP_WORK)/3_place.def
 	python3 $(ROOT)/scripts/check_slvt.py $(TOP_B_WORK)/3_place.def
+
+# The routed layouts keep every cell and M1 to M6 wire out of the keep-out.
+.PHONY: top-final-check top-b-final-check
+top-final-check:
+	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_WORK)/final.def $(FLOW_DIR)/asrc/config.mk \
+	  $(ROOT)/signoff/asrc.limits.toml A $(CHECK_LEFS) $(LANE_LEF) --routed
+
+top-b-final-check:
+	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_B_WORK)/final.def $(FLOW_DIR)/asrc/config.mk \
+	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --routed
