@@ -50,11 +50,14 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of every response is zero by the specification"
 
 # SCAN
+# Layout feeds each lane's scan inputs from registers of the top instead of
+# the ports. With scan_en low the lane ignores them, which the lane's own
+# equivalence check proves, so both designs are compared with them held.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in layout, and the top's own scan outputs are tied low in the RTL until then"
+reason = "the scan chains are stitched in layout through the top's registers into each lane, and the top's own scan outputs are tied low in the RTL until then"
 
 # LAYOUT
 [files]
