@@ -142,6 +142,11 @@ top-equiv: $(TOP_FINAL_NETLIST)
 # It reads the finished layouts and never rebuilds them.
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
 
+# Flat timing runs on the stock timer that sign-off uses. On the same netlist
+# and parasitics laypnr's timer gives the full adders' carry arcs 10 to 12 ps
+# more (the lane's u_loop.step[31]: -9.8 ps there, +20.7 ps in sign-off).
+TIMER = openroad
+
 # target, folder, top work folder, top results folder
 define FLAT_RULE
 .PHONY: $(1)
@@ -151,7 +156,7 @@ $(1):
 	  FLAT_MODE=$$$${run%-*} FLAT_CORNER=$$$${run#*-} FLAT_PLATFORM=$$(PLATFORM_DIR) \
 	  FLAT_LANE_NETLIST=$$(LANE_WORK)/final.v FLAT_LANE_SPEF=$$(LANE_RESULTS)/6_final.spef \
 	  FLAT_TOP_NETLIST=$(3)/final.v FLAT_TOP_SPEF=$(4)/6_final.spef FLAT_TOP_SDC=$$(TOP_SDC) \
-	  $$(PNR_EXE) -exit -no_init -threads $$(THREADS) $$(ROOT)/scripts/flat_timing.tcl > $(2)/$$$$run.log 2>&1 || status=1; \
+	  $$(TIMER) -exit -no_init -threads $$(THREADS) $$(ROOT)/scripts/flat_timing.tcl > $(2)/$$$$run.log 2>&1 || status=1; \
 	  grep -h "FLAT TIMING" $(2)/$$$$run.log || { echo "FLAT TIMING FAIL: $$$$run printed no result"; status=1; }; \
 	done; exit $$$$status
 endef
