@@ -47,19 +47,30 @@ foreach library $libraries {
 read_liberty [need_file $platform/lib/NLDM/fakeregfile_64x64.lib]
 
 # NETLISTS
+# The timer links a netlist only against a technology and its cells' LEF.
+read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  read_lef [need_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+read_lef [need_file $platform/lef/fakeregfile_64x64.lef]
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design asrc
+link_design -hier asrc
 
 # PARASITICS
 read_spef $top_spef
-set lanes [get_cells -filter "ref_name == asrc_lane" *]
-if {[llength $lanes] != 8} {
-  puts "FLAT TIMING FAIL: [llength $lanes] lane instances, expected 8"
-  exit 1
+# The linker gives each lane instance a module of its own (asrc_lane_u_laneN).
+set lanes {}
+foreach number {0 1 2 3 4 5 6 7} {
+  set cell [get_cells -quiet u_lane$number]
+  if {[llength $cell] != 1 || ![string match asrc_lane* [get_property $cell ref_name]]} {
+    puts "FLAT TIMING FAIL: no lane instance u_lane$number"
+    exit 1
+  }
+  lappend lanes u_lane$number
 }
 foreach lane $lanes {
-  read_spef -path [get_full_name $lane] $lane_spef
+  read_spef -path $lane $lane_spef
 }
 
 # CONSTRAINTS
@@ -72,8 +83,7 @@ set_propagated_clock [all_clocks]
 # The top's constraints see the lanes only at their pins, so each lane's own
 # bound on its Gray write pointer into the core domain is applied here, as the
 # lane's constraints state it.
-foreach lane $lanes {
-  set path [get_full_name $lane]
+foreach path $lanes {
   set pointer [get_cells $path/u_write.wr_gray*]
   set first_stage [get_cells $path/u_loop.u_gray_sync.sync_first*]
   if {![llength $pointer] || ![llength $first_stage]} {
@@ -90,6 +100,8 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end
+report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end
 puts [format "FLAT TIMING %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
 if {$setup < 0.0 || $hold < 0.0} {
   puts "FLAT TIMING FAIL"
