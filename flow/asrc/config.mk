@@ -42,6 +42,7 @@ export TOP_STRAP_OFFSET = 2.52
 export TOP_STRAP_WIDTH = 0.312
 export UPPER_STRAP_PITCH = 20.16
 export UPPER_STRAP_WIDTH = 1.6
+export M8_STRAP_PITCH = 10.08
 export PDN_TCL = $(FLOW_DIR)/asrc/pdn.tcl
 
 # PLACEMENT
@@ -89,7 +90,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(TOP_SDC)
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 10
+# The lanes' timing views leave out the derate on the lanes' own clock trees,
+# so hold into a lane reads up to 14 ps better on the view than in flat
+# timing; the top repairs hold with 25 ps of margin.
+export HOLD_SLACK_MARGIN = 25
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/asrc/final_layers.tcl

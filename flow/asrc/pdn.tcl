@@ -13,8 +13,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
   -spacing [expr {$::env(TOP_STRAP_PITCH) / 2.0 - $::env(TOP_STRAP_WIDTH)}] -offset $::env(TOP_STRAP_OFFSET)
-add_pdn_stripe -grid top -layer M8 -width $::env(UPPER_STRAP_WIDTH) -pitch $::env(UPPER_STRAP_PITCH) \
-  -spacing [expr {$::env(UPPER_STRAP_PITCH) / 2.0 - $::env(UPPER_STRAP_WIDTH)}] -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $::env(UPPER_STRAP_WIDTH) -pitch $::env(M8_STRAP_PITCH) \
+  -spacing [expr {$::env(M8_STRAP_PITCH) / 2.0 - $::env(UPPER_STRAP_WIDTH)}] -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $::env(UPPER_STRAP_WIDTH) -pitch $::env(UPPER_STRAP_PITCH) \
   -spacing [expr {$::env(UPPER_STRAP_PITCH) / 2.0 - $::env(UPPER_STRAP_WIDTH)}] -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
@@ -23,6 +23,8 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
-# Each lane's M5 straps join the M8 straps by via stacks where they cross.
+# Each lane's M5 straps join the M8 straps by via stacks where they cross. The
+# M8 straps stand twice as dense as the M9 ones, so that each lane draws its
+# current through twice the via stacks.
 define_pdn_grid -name lanes -macro -cells asrc_lane -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08}
