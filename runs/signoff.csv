@@ -1,4 +1,18 @@
 name,figure,value
+asrc,bench_lane_msps,26562.6
+asrc,cell_area_um2,6201.72
+asrc,core_area_um2,142753
+asrc,die_area_um2,142753
+asrc,excepted_endpoints,216
+asrc,exceptions,8
+asrc,hold_slack_ns,0.017489
+asrc,max_delays_ns,0.74074
+asrc,period_ns,0.74074
+asrc,power_mw,503.902
+asrc,setup_slack_ns,0.05635
+asrc,synth_cells,15286
+asrc,timed_endpoints,31280
+asrc,wire_length_um,609384
 asrc_lane,bench_lane_msps,26562.6
 asrc_lane,cell_area_um2,6004.95
 asrc_lane,core_area_um2,12579.4
