@@ -2,10 +2,71 @@ Integration notes
 =================
 
 TROMSO-ASRC is delivered as one hard block, ``asrc``, in two outline
-revisions. Revision A is the base. Revision B is 6% of the height shorter at
-the north edge, for the neighbouring PCS/FEC block; every west, east and south
-pin and the keep-out stay at the same coordinates, and the north pins keep
-their order on the new edge. The retimer places two copies, one per side.
+revisions, and the retimer places two copies, one per side. Revision A is the
+base. In revision B the neighbouring PCS/FEC block takes a strip of 6% of the
+height off the north edge. Every west, east and south pin and the keep-out
+stay at the same coordinates, and the north pins keep their order and x on
+the new edge. The eight lanes inside are the same hardened ``asrc_lane`` in
+both revisions.
+
+Outlines
+--------
+
+Coordinates are in um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die
+     - Area
+     - Keep-out
+   * - A
+     - 234.36 x 609.12 um
+     - 142,753 um2
+     - 0 to 35.154 in x, 0 to 48.870 in y
+   * - B
+     - 234.36 x 572.40 um
+     - 134,148 um2
+     - the same
+
+The keep-out holds the chip's fuse bank and process monitor. The block puts no
+cell there and no wire on M1 to M6; M7 to M9 may cross it. The block's LEF
+covers it on M1 to M6, and its final DEF carries it as a placement blockage.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - ``adcN_clk`` and ``adcN_data``, each level with the lane pin it feeds,
+       lane 0 to the south (1,544 pins)
+   * - East
+     - M4
+     - ``eqN_valid`` and ``eqN_data``, level with their lanes (968 pins)
+   * - North
+     - M5
+     - the clocks and resets in the middle (``core_rst_n``, ``core_clk``,
+       ``axi_clk``, ``axi_rst_n``), the ADC resets and the AXI write channels
+       to the west, the AXI read channels to the east (118 pins)
+   * - South
+     - M5
+     - ``scan_en``, ``test_mode`` and the 34 pairs of ``scan_in`` and
+       ``scan_out``, east of the keep-out (70 pins)
+
+The pins of each revision are in the PINS section of its final DEF
+(``build/asrc/final.def``, ``build/asrc_b/final.def``) and in its LEF abstract
+(``build/views/asrc/asrc.lef``, ``build/views/asrc_b/asrc.lef``).
+``make compare-pins`` reads both final DEFs and fails unless every west, east
+and south pin of revision B has revision A's layer, shape and coordinates,
+every north pin keeps its layer, shape and x in the same order, and the
+keep-out is the same. Supply pins follow the die and are not compared.
 
 Clocks
 ------
@@ -23,10 +84,24 @@ Clocks
 Resets
 ------
 
-All resets are active low and may be asserted and released asynchronously.
-Each must be held for its minimum length (``doc/plan.rst``, Resets): 16
-cycles of its own clock, with the clock running. A recovered ADC clock may
-stop while its reset is held.
+All resets are active low and may be asserted and released asynchronously. A
+recovered ADC clock may stop while its reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``core_rst_n``
+     - ``core_clk``: the lanes' read sides, the tracker, the launch registers
+     - 16 ``core_clk`` cycles, clock running
+   * - ``axi_rst_n``
+     - ``axi_clk``: the AXI4-Lite slave, the register link and bank
+     - 16 ``axi_clk`` cycles, clock running
+   * - ``adcN_rst_n``
+     - ``adcN_clk``: lane N's write side
+     - 16 ``adcN_clk`` cycles, clock running
 
 Port timing
 -----------
@@ -35,7 +110,7 @@ Port timing
    :header-rows: 1
 
    * - Ports
-     - Budget inside the block
+     - Budget outside the block
      - Outside load or driver
    * - ``adcN_data``
      - 420 ps input delay against ``adcN_clk`` (the ADC abuts the block)
@@ -53,20 +128,95 @@ Port timing
 
 Delays count from the mean clock arrival at the block's port registers.
 
-Power
------
-
-The block's supply pins are its M8 and M9 straps, 1.6 um wide at a pitch of
-20.16 um per layer, over the whole die. The chip's bumps or upper grid join
-them on M9. The static drop limit of 3% per rail is shared as 2.0% for the
-top's grid and 1.0% inside each lane. Fed over all its M9 straps, the top
-drops 1.17% on VDD and 0.73% on VSS, and a lane 0.56% on each rail (estimates
-on the register files' typical-only view). The chip's grid above the block is
-not included.
-
 Test
 ----
 
-Scan uses 34 chains (``doc/interface.rst``). Shift runs at 250 MHz with
-``scan_en`` and ``test_mode`` high. The reset synchronizers are not on the
-chains; ``test_mode`` holds them released.
+Scan shift runs at 250 MHz with ``scan_en`` and ``test_mode`` high. The
+reset synchronizers are not on the chains, and ``test_mode`` holds them
+released. Every chain passes its input to its output unchanged after as many
+shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flip-flops (A / B, layouts of runs S11 and S12)
+   * - 4N, 4N + 1, 4N + 2, N = 0 to 7
+     - ``core_clk``
+     - ``scan_in`` and ``scan_out`` of the chain's index
+     - 2,123 to 2,149 / 2,124 to 2,149
+   * - 4N + 3
+     - ``adcN_clk``
+     - ``scan_in[4N + 3]``, ``scan_out[4N + 3]``
+     - 398 / 398
+   * - 32
+     - ``core_clk``
+     - ``scan_in[32]``, ``scan_out[32]``
+     - 2,227 / 2,226
+   * - 33
+     - ``axi_clk``
+     - ``scan_in[33]``, ``scan_out[33]``
+     - 1,733 / 1,733
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide, over the whole
+die. The M9 straps run north to south at a pitch of 20.16 um per net, and the
+M8 straps east to west at 10.08 um. The chip's bumps or upper grid join
+them on M9. The static drop limit of 3% per rail is shared as 2.0% for the
+top's grid and 1.0% inside each lane. The drop figures feed the grid at every
+M9 strap, since no bump map was given; with real bumps the top's share will
+be higher. Every power and drop figure rests on the register files'
+typical-only view and is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level from its finished layout into
+``build/views/asrc_lane/``, ``build/views/asrc/`` (revision A) and
+``build/views/asrc_b/`` (revision B), and ``make signoff`` ends with it. The
+files are named after the cell, which is ``asrc`` in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``CELL.gds``
+     - layout; the top's holds the eight lanes (the register files' cells are
+       empty, since the PDK has no layout for them)
+   * - ``CELL.lef``
+     - abstract; each pin carries its own wiring within 2 um of the edge, and
+       the top's covers the keep-out on M1 to M6
+   * - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``
+     - timing views, each written with one corner loaded and without port
+       drivers
+   * - ``CELL.v``
+     - final netlist
+   * - ``CELL_slow.spef``, ``CELL_typical.spef``, ``CELL_fast.spef``
+     - parasitics; ASAP7 has one set of extraction rules, so the three files
+       hold the same extraction
+   * - ``CELL_func.sdc``, ``CELL_shift.sdc``
+     - constraints of each mode as sign-off reads them, in ps and fF
+   * - ``signoff_report.json``
+     - the level's sign-off report, made on this GDS
+
+The timing views are written at the slow (SS), typical (TT) and fast (FF)
+corners from the constraints' layout mode: every clock at its functional
+rate, with ``scan_en`` and ``test_mode`` left free, so that they hold the
+``func`` paths and the scan paths at the functional rate. The lane's LEF and Liberty are the files that the top
+was built and signed off with. In the constraints each port budget counts
+from a named register clock pin (``-reference_pin``) whose arrival is nearest
+the mean at the slow and fast corners.
+
+Sign-off status
+---------------
+
+The lane partition is signed off (run S8). Both revisions of the top pass
+every check of their whole runs but the layout rule deck, and revision B also
+misses one port buffer (runs S11 and S12). So the views above are not yet
+signed off at the top. The README lists each figure with its run and commit,
+and ``signoff/pending`` each open item with its cause.

@@ -15,6 +15,37 @@ The implementation is in ASAP7 at a 1.35 GHz core clock. Ports and registers
 are in ``doc/interface.rst``; this document gives the behaviour, the formats,
 the timing and the floorplan that they rest on.
 
+Levels
+------
+
+The planned sizes were estimates made before the RTL was written. The table
+gives them beside what synthesis produced with the function complete, which
+the floorplan is derived from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned size
+     - Synthesized
+     - Signal layers
+   * - ``asrc_lane``
+     - 8
+     - 36,000 cells and 3 register files
+     - 34,660 cells and 3 register files (run S6)
+     - M1 to M5
+   * - ``asrc``, own logic
+     - 1
+     - 28,000 cells
+     - 15,286 cells (run S11)
+     - M1 to M7, supplies on M8 and M9
+
+The first synthesis gave 15,257 cells (``runs/2026-12-25-trial-synthesis.rst``),
+and sign-off counts 15,286 in the current netlist. Every function of ``doc/interface.rst`` is in it, so the planned size was
+corrected, not the logic padded. The top's outline is set by the lanes, and
+the smaller logic only lowers the utilization of its channels and bands.
+
 Clocks and modes
 ----------------
 
@@ -368,11 +399,46 @@ Scan
 ----
 
 Scan chains are built per clock domain. Each lane has three core-domain
-chains and one ADC-domain chain; at the top each lane's ADC chain leaves the
-lane and continues through that lane's capture registers to its port, so the
-lane's scan input stays tied to the top's port as in the RTL. The top adds one core-domain chain and one
-AXI-domain chain. Every clock gate takes ``scan_en`` on its test enable. Only
-the reset synchronizers' flip-flops are left off the chains.
+chains and one ADC-domain chain, and the top adds one core-domain chain and
+one AXI-domain chain, 34 in all. Every clock gate takes ``scan_en`` on its
+test enable. Only the reset synchronizers' flip-flops are left off the
+chains.
+
+At the top the chains are stitched by location after placement. Each lane's
+ADC chain leaves the lane and continues through that lane's capture
+registers to its port. Each of the lane's core chains enters it from the top's
+own core registers and returns through them. From its south-edge port the
+chain takes one register in every channel that it crosses, then runs along
+the lane's own channel to the lane's scan input, and comes back the same way
+from the lane's scan output. So no scan wire spans more than about one lane.
+The south band holds no core registers, so the first and last hop of every
+core chain cross it and lane 0 (about 107 um). The lane chains also take
+registers next to those, so that every core chain is about as long, and the
+top's core and AXI chains take the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flip-flops (layout of run S11)
+   * - 4N, 4N + 1, 4N + 2 (lane N's core chains)
+     - ``core_clk``
+     - ``scan_in`` and ``scan_out`` of the same index
+     - 2,123 to 2,149
+   * - 4N + 3 (lane N's ADC chain)
+     - ``adcN_clk``
+     - ``scan_in[4N + 3]``, ``scan_out[4N + 3]``
+     - 398
+   * - 32 (the top's core chain)
+     - ``core_clk``
+     - ``scan_in[32]``, ``scan_out[32]``
+     - 2,227
+   * - 33 (the AXI chain)
+     - ``axi_clk``
+     - ``scan_in[33]``, ``scan_out[33]``
+     - 1,733
 
 Floorplan
 ---------
@@ -462,7 +528,11 @@ Each lane has M1 and M2 rails and M5 straps at 10.08 um pitch across the whole
 lane. Fed from rails alone, a 167 um run of logic would drop about 13% of the
 supply, against the lane's share of 1.0%. The top has M8 and M9 straps over
 the whole die, joined to every lane's M5 straps through via stacks, and its own
-M1, M2 and M5 grid in the bands, columns and channels. The static drop limit of
+M1, M2 and M5 grid in the bands, columns and channels. The M9 straps stand
+20.16 um apart on each net. With the M8 straps at the same pitch, the top
+dropped 2.01% on VDD once sign-off drew each lane's own 59.9 mW through its via
+stacks (run S10), against the top's share of 2.0%, so the M8 straps stand at
+10.08 um, which doubles the via stacks into every lane. The static drop limit of
 3% per rail is shared as 1.0% in the lane and 2.0% at the top, because the two
 add. Each register file counts 1.0 mW at full rate, as the specification
 states; sign-off adds that to the power that the register file's typical-only
@@ -553,37 +623,29 @@ period. We round it up to half of the period for every functional port, on
 both clocks. That leaves the lane at least 200 ps of margin on the core clock
 and 450 ps on the ADC clock, and the top at least 250 ps.
 
-Scan ports are different. Chains 4N to 4N + 3 of the top enter lane N with
-no register between, and the top's ports keep a quarter of the period. The
-first split assumed 250 ps of buffered wire from the south edge to the
-farthest lane and gave both directions 70%. The top's sign-off (run
-S2) found 380 to 460 ps instead, and lanes 5 to 7 missed setup at the
-slow corner by up to 46.6 ps on the scan inputs and 15.6 ps on the scan
-outputs.
+Scan ports are different. In the first layouts chains 4N to 4N + 3 of the
+top entered lane N straight from the top's ports, and the top's sign-off
+(runs S2 to S5) found 380 to 550 um of buffered wire from the south edge to
+the upper lanes. Lane 7's scan inputs missed setup at the slow corner by up to
+119.6 ps. The core chains now enter and leave each lane through a register of
+the top in the lane's own channel (see Scan), and the ADC chain through the
+capture registers beside the lane, so every lane scan port sees a register of
+the top beside its edge, like the functional ports.
 
-Inside the lane, each core chain's input then carried about 117 ps of hold
-buffers. Its minimum delay was zero, and the chain's first flop is clocked
-28 ps after the mean arrival at the fast corner. The top's shortest scan wire,
-into lane 0, takes 58 ps at the fast corner, so we give the core chains'
-inputs a minimum delay of 50 ps. The lane then repairs no hold on them, and
-the top pads its own short wires where a lane's timing view asks for it.
-
-Without the hold buffers, a core chain's input takes 95 to 105 ps inside the
-lane at the slow corner: the port, up to 40 um of wire from the north edge to
-the chain's first flop, setup, and that flop's capture edge, which comes early
-against the mean because of the 5% derate. We give the outside 80% of the
-period, which leaves the lane 126 ps and some margin for the tree from one
-build to the next (a trial at 82% missed by 2 ps). A core chain's output takes
-130 to 150 ps inside the lane, most of it the last flop's clock to output
-(about 90 ps with its functional load), so the outputs keep 70%. The ADC chain's input comes from the top's
-capture register beside the lane, and both ADC chain ports keep 70%.
-
-With these budgets, the top's sign-off (run S4) meets the scan
-outputs of every lane (worst +25.8 ps) and the scan inputs of lanes 0 to 6.
-Lane 7 still misses by 42.7 ps on its inputs, because the outside part there
-is 640 to 680 ps from the lane's mean clock arrival (86 to 92% of the period),
-of which 400 to 430 ps is the wire. No split closes this with the lane's own
-95 to 105 ps, so the wire to lane 7 must get faster.
+Inside the lane, each core chain's input carried about 117 ps of hold
+buffers with a minimum delay of zero, because the chain's first flop is
+clocked 28 ps after the mean arrival at the fast corner. We give the core
+chains' inputs a minimum delay of 50 ps, which the top's short wires must
+meet, and the lane repairs no hold on them. Without the hold buffers a core
+chain's input takes 95 to 105 ps inside the lane at the slow corner: the
+port, up to 40 um of wire from the north edge to the chain's first flop,
+setup, and that flop's capture edge, which comes early against the mean
+because of the 5% derate. A core chain's output takes 130 to 150 ps inside
+the lane, most of it the last flop's clock to output. The budgets below were
+set while the scan wires still ran from the south edge, and give the outside
+80% of the period on the core chains' inputs and 70% on their outputs. They
+still hold, and with a register beside the lane the top now meets them with
+a wide margin.
 
 .. list-table::
    :header-rows: 1

@@ -181,3 +181,103 @@ files have a typical-only view: they are estimates.
      - 0
      - 53.9%
      - ``2026-12-25-lane-signoff-pass.rst``
+   * - S7
+     - lane and top A
+     - sign-off, function group (bench, coverage, mutants)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - unchanged
+     - ``2026-12-25-tests.rst``
+   * - S8
+     - lane
+     - sign-off, whole: SIGNOFF PASS
+     - +12.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 53.7%
+     - ``2026-12-25-top-signoff-2.rst``
+   * - R4
+     - top A
+     - GDS, scan chains through the channels
+     - +89.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 75%
+     - ``2026-12-25-scan-through-channels.rst``
+   * - R5
+     - top B
+     - GDS, scan chains through the channels
+     - +62.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 80%
+     - ``2026-12-25-scan-through-channels.rst``
+   * - S9
+     - top A
+     - sign-off, whole, stopped at the equivalence failure
+     - passed
+     - not read
+     - passed
+     - not read
+     - not read
+     - 75%
+     - ``2026-12-25-top-signoff-2.rst``
+   * - S10
+     - top A
+     - sign-off, whole, stopped after the drop failure (2.01%)
+     - passed
+     - not read
+     - passed
+     - not read
+     - not read
+     - 75%
+     - ``2026-12-25-top-signoff-2.rst``
+   * - R6
+     - top A
+     - GDS, hold margin 25 ps, M8 straps at 10.08 um
+     - +49.3 (flow); flat +11.2
+     - 0
+     - +17.0 (flow); flat +7.8
+     - 0
+     - 0
+     - 75%
+     - ``2026-12-25-flat-timing.rst``
+   * - R7
+     - top B
+     - GDS, as R6
+     - +85.3 (flow); flat +11.2
+     - 0
+     - +17.1 (flow); flat +2.4
+     - 0
+     - 0
+     - 80%
+     - ``2026-12-25-flat-timing.rst``
+   * - S11
+     - top A
+     - sign-off, whole: every check but the deck
+     - +56.3
+     - 0
+     - +17.5
+     - 0
+     - 1,107 deck markers
+     - 75.1%, drop 0.90%
+     - ``2026-12-25-top-signoff-2.rst``
+   * - S12
+     - top B
+     - sign-off, whole: every check but the deck and one port buffer
+     - +77.1
+     - 0
+     - +17.1
+     - 0
+     - 1,030 deck markers
+     - 79.8%, drop 1.04%
+     - ``2026-12-25-top-signoff-2.rst``

@@ -13,6 +13,20 @@ asrc,setup_slack_ns,0.05635
 asrc,synth_cells,15286
 asrc,timed_endpoints,31280
 asrc,wire_length_um,609384
+asrc_b,bench_lane_msps,26562.6
+asrc_b,cell_area_um2,6204.8
+asrc_b,core_area_um2,134148
+asrc_b,die_area_um2,134148
+asrc_b,excepted_endpoints,216
+asrc_b,exceptions,8
+asrc_b,hold_slack_ns,0.017131
+asrc_b,max_delays_ns,0.74074
+asrc_b,period_ns,0.74074
+asrc_b,power_mw,504.132
+asrc_b,setup_slack_ns,0.077119
+asrc_b,synth_cells,15286
+asrc_b,timed_endpoints,31280
+asrc_b,wire_length_um,605547
 asrc_lane,bench_lane_msps,26562.6
 asrc_lane,cell_area_um2,6004.95
 asrc_lane,core_area_um2,12579.4
