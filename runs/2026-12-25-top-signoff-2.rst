@@ -81,6 +81,18 @@ The markers were read from the deck's report and the merged GDS.
 None of these is a short or an open; the lane-level routing and the top's
 routing check are clean. They stay open in ``signoff/pending``.
 
+A trial outside the repository took the first fix: revision A built again
+with at most six rows of cuts in every M5 to M8 via stack, and sign-off's deck
+run on it alone (``--only drc`` with a scratch configuration)::
+
+  FAIL  drc          3 of 5 items passed
+        fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+        fail rule/V4.S.1-2-3: 183 of 'Min. spacing between V4 : 33nm'
+
+The M6 and V7 markers are gone and the drop check still passed in an earlier
+partial run of the same trial. The change is not in the repository yet,
+because no whole run has been made on it.
+
 S12 (revision B, commit 3c04f83)
 --------------------------------
 
