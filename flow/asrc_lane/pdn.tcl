@@ -19,19 +19,50 @@ add_pdn_stripe -grid lane -layer M5 -width $::env(LANE_STRAP_WIDTH) -pitch $::en
 # each file only once, so the bars alone dropped over 1% of the supply. Over the
 # macro row and its last channel, the straps are placed five times as densely on
 # the same lattice, full height, so that they stay supply pins for the top.
+# A strap that covers only the end of a file's bars would join them through a
+# via as narrow as the overlap, whose M4 pad takes the bar's full 96 nm height,
+# an even multiple of M4's width, and stands alone in the GDS, where the file
+# has no layout. Such straps are left out.
 set block [ord::get_db_block]
 set row_end 0.0
+set bar_ends {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
     set right [ord::dbu_to_microns [[$inst getBBox] xMax]]
     set row_end [expr {max($row_end, $right + $::env(MACRO_CHANNEL))}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "M4"} {
+          lappend bar_ends [ord::dbu_to_microns [$rect xMin]] [ord::dbu_to_microns [$rect xMax]]
+        }
+      }
+    }
   }
+}
+set bar_ends [lsort -real -unique $bar_ends]
+if {[llength $bar_ends] == 0} {
+  utl::error FLW 950 "No M4 supply bars found on the register files."
 }
 set step [expr {$::env(LANE_STRAP_PITCH) / 10.0}]
 set first [expr {-int(floor($::env(LANE_STRAP_OFFSET) / $step))}]
 for {set k $first} {$::env(LANE_STRAP_OFFSET) + $k * $step <= $row_end} {incr k} {
   set x [expr {$::env(LANE_STRAP_OFFSET) + $k * $step}]
   if {$k % 5 == 0 || $x < $::env(LANE_STRAP_WIDTH)} {
+    continue
+  }
+  set half [expr {$::env(LANE_STRAP_WIDTH) / 2.0}]
+  set straddles 0
+  foreach end $bar_ends {
+    if {$end > $x - $half && $end < $x + $half} {
+      set straddles 1
+    }
+  }
+  if {$straddles} {
+    utl::info FLW 951 "Macro row strap at [format %.3f $x] um left out: it covers a register file's bar end."
     continue
   }
   set net [expr {$k % 2 == 0 ? "VSS" : "VDD"}]
