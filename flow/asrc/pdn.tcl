@@ -19,7 +19,9 @@ add_pdn_stripe -grid top -layer M9 -width $::env(UPPER_STRAP_WIDTH) -pitch $::en
   -spacing [expr {$::env(UPPER_STRAP_PITCH) / 2.0 - $::env(UPPER_STRAP_WIDTH)}] -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+# At most six rows of cuts in each M5-M8 stack, so that its M6 and M7 pads stay
+# within M6's 0.64 um wrong-way width where the 1.6 um M8 straps cross.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
@@ -27,4 +29,4 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # M8 straps stand twice as dense as the M9 ones, so that each lane draws its
 # current through twice the via stacks.
 define_pdn_grid -name lanes -macro -cells asrc_lane -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
