@@ -136,13 +136,16 @@ $(TOP_WORK)/final.gds $(TOP_B_WORK)/final.gds: $(LANE_WORK)/final.gds
 .PHONY: lane-abstract
 lane-abstract: $(LANE_SLOW_LIB)
 
-$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_WORK)/final.def $(FLOW_DIR)/common/abstract_pins.py
+$(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_LEF): $(LANE_WORK)/final.def $(FLOW_DIR)/common/abstract_pins.py \
+  $(FLOW_DIR)/common/abstract_cuts.py
 	for corner in slow typical fast; do \
 	  $(LANE_FLOW) -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc run CORNERS=$$corner SDC_VIEWS=1 \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_STAGE=6_final \
 	    ABSTRACT_DIR=$(LANE_VIEWS) > $(LANE_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 $(FLOW_DIR)/common/abstract_pins.py $(LANE_LEF) $(ABSTRACT_EDGE) > $(LANE_WORK)/abstract_pins.log
+	python3 $(FLOW_DIR)/common/abstract_cuts.py $(LANE_LEF) $(LANE_WORK)/final.def $(TECH_LEF) $(ABSTRACT_EDGE) \
+	  > $(LANE_WORK)/abstract_cuts.log
 
 # SCAN SHIFT
 # Every chain of the routed netlist is shifted in the simulator, with cell
@@ -168,7 +171,8 @@ top-b-scan: $(TOP_B_WORK)/final.def $(LANE_WORK)/final.def
 	  --model $(REGFILE_MODEL) --work $(TOP_B_WORK)/scan_shift --sim '$(SIM)'
 
 # PICTURES
-CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 IMAGE_LEFS = $(CELL_LEFS) $(wildcard $(LANE_LEF))
 

@@ -108,6 +108,8 @@ views-$(1):
 	    > $(VIEWS_DIR)/$(1)/logs/abstract_$$$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 	python3 $(FLOW_DIR)/common/abstract_pins.py $(VIEWS_DIR)/$(1)/asrc.lef $(ABSTRACT_EDGE) > $(VIEWS_DIR)/$(1)/logs/abstract_pins.log
+	python3 $(FLOW_DIR)/common/abstract_cuts.py $(VIEWS_DIR)/$(1)/asrc.lef $(3)/final.def $(TECH_LEF) $(ABSTRACT_EDGE) \
+	  > $(VIEWS_DIR)/$(1)/logs/abstract_cuts.log
 	$$(call LEVEL_VIEWS,$(VIEWS_DIR)/$(1),asrc,$(2),$(3),$(4),$(TOP_SDC))
 	$$(call VIEW_REPORT,$(VIEWS_DIR)/$(1),$(1))
 endef
