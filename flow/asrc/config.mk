@@ -49,6 +49,7 @@ export PDN_TCL = $(FLOW_DIR)/asrc/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/asrc/global_place_done.tcl
+# Ports are buffered after scan stitching (global_place_done.tcl).
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
