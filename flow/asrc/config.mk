@@ -93,8 +93,13 @@ export LAYOUT_SDC = $(TOP_SDC)
 # TIMING REPAIR
 # The lanes' timing views leave out the derate on the lanes' own clock trees,
 # so hold into a lane reads up to 14 ps better on the view than in flat
-# timing; the top repairs hold with 25 ps of margin.
-export HOLD_SLACK_MARGIN = 25
+# timing; the top repairs hold with 30 ps of margin. At 25 ps, once the ports
+# were buffered, a shift path into lane 5's gated flops read 0.75 ps flat.
+export HOLD_SLACK_MARGIN = 30
+# Setup is repaired to 20 ps: with the lanes flat, revision B's two-cycle path
+# into u_cm_tracker.pair read 1.5 ps where the flow's report read 1.2 ps and
+# sign-off's 10.4 ps, so the repair's own figure is no bound to stop at.
+export SETUP_SLACK_MARGIN = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/asrc/final_layers.tcl
