@@ -68,6 +68,10 @@ and south pin of revision B has revision A's layer, shape and coordinates,
 every north pin keeps its layer, shape and x in the same order, and the
 keep-out is the same. Supply pins follow the die and are not compared.
 
+Every data port of the top meets an LVT ``BUFx2`` of its own beside its pin,
+inputs and outputs alike; the clock ports meet the clock tree's buffers. No
+port wires straight into a lane pin or into logic.
+
 Clocks
 ------
 
@@ -189,8 +193,9 @@ files are named after the cell, which is ``asrc`` in both revisions.
      - layout; the top's holds the eight lanes (the register files' cells are
        empty, since the PDK has no layout for them)
    * - ``CELL.lef``
-     - abstract; each pin carries its own wiring within 2 um of the edge, and
-       the top's covers the keep-out on M1 to M6
+     - abstract; each pin carries its own wiring within 2 um of the edge, the
+       obstruction holds every V1 to V4 cut within 2 um of the edge, one shape
+       a cut, and the top's covers the keep-out on M1 to M6
    * - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``
      - timing views, each written with one corner loaded and without port
        drivers

@@ -532,7 +532,9 @@ M1, M2 and M5 grid in the bands, columns and channels. The M9 straps stand
 20.16 um apart on each net. With the M8 straps at the same pitch, the top
 dropped 2.01% on VDD once sign-off drew each lane's own 59.9 mW through its via
 stacks (run S10), against the top's share of 2.0%, so the M8 straps stand at
-10.08 um, which doubles the via stacks into every lane. The static drop limit of
+10.08 um, which doubles the via stacks into every lane. Each M5-M8 stack has
+at most six rows of cuts: filled across the whole 1.6 um crossing, its M6 and
+M7 pads broke M6's 0.64 um wrong-way width. The static drop limit of
 3% per rail is shared as 1.0% in the lane and 2.0% at the top, because the two
 add. Each register file counts 1.0 mW at full rate, as the specification
 states; sign-off adds that to the power that the register file's typical-only
@@ -548,7 +550,10 @@ therefore five times as dense: 2.016 um apart on each net, with VDD and VSS
 alternating 1.008 um apart on the lattice of the regular straps. Each file is
 then crossed by four straps of each net. Every strap runs the full height of
 the lane and is a supply pin, so the top's via stacks reach the new straps as
-well.
+well. A dense strap that would cover only the end of a file's bars is left
+out (three of them): its via to the bar would be as narrow as the overlap,
+with an M4 pad of the bar's 96 nm height, which the deck rejects where the
+file has no layout.
 
 .. list-table::
    :header-rows: 1
