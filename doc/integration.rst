@@ -146,11 +146,11 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
    * - Chain
      - Clock
      - Ports
-     - Flip-flops (A / B, layouts of runs S11 and S12)
+     - Flip-flops (A / B, layouts of runs S15 and S16)
    * - 4N, 4N + 1, 4N + 2, N = 0 to 7
      - ``core_clk``
      - ``scan_in`` and ``scan_out`` of the chain's index
-     - 2,123 to 2,149 / 2,124 to 2,149
+     - 2,124 to 2,149 / 2,123 to 2,149
    * - 4N + 3
      - ``adcN_clk``
      - ``scan_in[4N + 3]``, ``scan_out[4N + 3]``
@@ -158,7 +158,7 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
    * - 32
      - ``core_clk``
      - ``scan_in[32]``, ``scan_out[32]``
-     - 2,227 / 2,226
+     - 2,226 / 2,226
    * - 33
      - ``axi_clk``
      - ``scan_in[33]``, ``scan_out[33]``
@@ -220,8 +220,7 @@ the mean at the slow and fast corners.
 Sign-off status
 ---------------
 
-The lane partition is signed off (run S8). Both revisions of the top pass
-every check of their whole runs but the layout rule deck, and revision B also
-misses one port buffer (runs S11 and S12). So the views above are not yet
-signed off at the top. The README lists each figure with its run and commit,
-and ``signoff/pending`` each open item with its cause.
+The lane partition and both revisions of the top give SIGNOFF PASS in their
+whole runs (runs S14, S15 and S16, commit 225059d), and the project's own
+checks pass on the same layouts. The views above are built from those
+layouts. The README lists each figure with its run and commit.

@@ -38,7 +38,7 @@ the floorplan is derived from.
    * - ``asrc``, own logic
      - 1
      - 28,000 cells
-     - 15,286 cells (run S11)
+     - 15,301 cells (run S15)
      - M1 to M7, supplies on M8 and M9
 
 The first synthesis gave 15,257 cells (``runs/2026-12-25-trial-synthesis.rst``),
@@ -422,11 +422,11 @@ top's core and AXI chains take the rest.
    * - Chains
      - Clock
      - Ports
-     - Flip-flops (layout of run S11)
+     - Flip-flops (layout of run S15)
    * - 4N, 4N + 1, 4N + 2 (lane N's core chains)
      - ``core_clk``
      - ``scan_in`` and ``scan_out`` of the same index
-     - 2,123 to 2,149
+     - 2,124 to 2,149
    * - 4N + 3 (lane N's ADC chain)
      - ``adcN_clk``
      - ``scan_in[4N + 3]``, ``scan_out[4N + 3]``
@@ -434,7 +434,7 @@ top's core and AXI chains take the rest.
    * - 32 (the top's core chain)
      - ``core_clk``
      - ``scan_in[32]``, ``scan_out[32]``
-     - 2,227
+     - 2,226
    * - 33 (the AXI chain)
      - ``axi_clk``
      - ``scan_in[33]``, ``scan_out[33]``

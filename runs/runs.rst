@@ -281,3 +281,55 @@ files have a typical-only view: they are estimates.
      - 1,030 deck markers
      - 79.8%, drop 1.04%
      - ``2026-12-25-top-signoff-2.rst``
+   * - R8
+     - top A
+     - GDS: six-row via stacks, lane cuts in the abstract, port buffers,
+       setup margin 20 ps and hold margin 30 ps
+     - +93.0 (sign-off slack); flat +14.9
+     - 0
+     - +14.9 (sign-off slack); flat +1.8
+     - 0
+     - 0 (router)
+     - 75.2%
+     - ``2026-12-25-deck-fixes.rst``
+   * - R9
+     - top B
+     - GDS, as R8
+     - +63.8 (sign-off slack); flat +14.9
+     - 0
+     - +17.1 (sign-off slack); flat +7.1
+     - 0
+     - 0 (router)
+     - 80.0%
+     - ``2026-12-25-deck-fixes.rst``
+   * - S13, S14
+     - lane
+     - sign-off, whole (S14 with ``--record``): SIGNOFF PASS, without the
+       straps over the register files' bar ends
+     - +11.1
+     - 0
+     - +8.3
+     - 0
+     - 0 deck markers
+     - 53.8%, drop 0.53%
+     - ``2026-12-25-deck-fixes.rst``
+   * - S15
+     - top A
+     - sign-off, whole, ``--record``: SIGNOFF PASS
+     - +93.0
+     - 0
+     - +14.9
+     - 0
+     - 0 deck markers
+     - 75.2%, drop 1.04%
+     - ``2026-12-25-deck-fixes.rst``
+   * - S16
+     - top B
+     - sign-off, whole, ``--record``: SIGNOFF PASS
+     - +63.8
+     - 0
+     - +17.1
+     - 0
+     - 0 deck markers
+     - 80.0%, drop 1.08%
+     - ``2026-12-25-deck-fixes.rst``

@@ -1,43 +1,43 @@
 name,figure,value
 asrc,bench_lane_msps,26562.6
-asrc,cell_area_um2,6201.72
+asrc,cell_area_um2,6440.53
 asrc,core_area_um2,142753
 asrc,die_area_um2,142753
 asrc,excepted_endpoints,216
 asrc,exceptions,8
-asrc,hold_slack_ns,0.017489
+asrc,hold_slack_ns,0.014917
 asrc,max_delays_ns,0.74074
 asrc,period_ns,0.74074
-asrc,power_mw,503.902
-asrc,setup_slack_ns,0.05635
-asrc,synth_cells,15286
+asrc,power_mw,511.356
+asrc,setup_slack_ns,0.092983
+asrc,synth_cells,15301
 asrc,timed_endpoints,31280
-asrc,wire_length_um,609384
+asrc,wire_length_um,610298
 asrc_b,bench_lane_msps,26562.6
-asrc_b,cell_area_um2,6204.8
+asrc_b,cell_area_um2,6347.53
 asrc_b,core_area_um2,134148
 asrc_b,die_area_um2,134148
 asrc_b,excepted_endpoints,216
 asrc_b,exceptions,8
-asrc_b,hold_slack_ns,0.017131
+asrc_b,hold_slack_ns,0.017074
 asrc_b,max_delays_ns,0.74074
 asrc_b,period_ns,0.74074
-asrc_b,power_mw,504.132
-asrc_b,setup_slack_ns,0.077119
-asrc_b,synth_cells,15286
+asrc_b,power_mw,510.709
+asrc_b,setup_slack_ns,0.063775
+asrc_b,synth_cells,15301
 asrc_b,timed_endpoints,31280
-asrc_b,wire_length_um,605547
+asrc_b,wire_length_um,605218
 asrc_lane,bench_lane_msps,26562.6
-asrc_lane,cell_area_um2,6004.95
+asrc_lane,cell_area_um2,6016.38
 asrc_lane,core_area_um2,12579.4
 asrc_lane,die_area_um2,12579.4
 asrc_lane,excepted_endpoints,52
 asrc_lane,exceptions,8
-asrc_lane,hold_slack_ns,0.007533
+asrc_lane,hold_slack_ns,0.008288
 asrc_lane,max_delays_ns,0.74074
 asrc_lane,period_ns,0.74074
-asrc_lane,power_mw,59.8825
-asrc_lane,setup_slack_ns,0.012696
+asrc_lane,power_mw,60.6397
+asrc_lane,setup_slack_ns,0.011059
 asrc_lane,synth_cells,34660
 asrc_lane,timed_endpoints,26778
-asrc_lane,wire_length_um,183636
+asrc_lane,wire_length_um,186156
