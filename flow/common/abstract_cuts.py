@@ -65,9 +65,10 @@ for statement in section("VIAS").split(";"):
                 return None
             at = fields.index(key)
             return fields[at + 1:at + 1 + count]
+        # ROWCOL is optional in DEF and means one cut when left out.
         size, layers, spacing, rowcol = value("CUTSIZE", 2), value("LAYERS", 3), value("CUTSPACING", 2), \
-            value("ROWCOL", 2)
-        if None in (size, layers, spacing, rowcol):
+            value("ROWCOL", 2) or ["1", "1"]
+        if None in (size, layers, spacing):
             fail(f"via {name}: cannot read {statement.strip()}")
         if "PATTERN" in fields:
             fail(f"via {name}: cut patterns are not read")
