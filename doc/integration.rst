@@ -221,6 +221,12 @@ Sign-off status
 ---------------
 
 The lane partition and both revisions of the top give SIGNOFF PASS in their
-whole runs (runs S14, S15 and S16, commit 225059d), and the project's own
-checks pass on the same layouts. The views above are built from those
-layouts. The README lists each figure with its run and commit.
+whole runs (runs S14, S15 and S16, commit 225059d), and again with the
+release bars in the release 1.0 runs S17, S18 and S19, made from a clean
+checkout of commit c08e8ed with an empty ``build/``, which gave the same
+figures. The project's own checks pass on the same layouts. The views above
+were built from the release layouts by ``make views`` at commit a6550c0,
+which mends the reading of the top's DEF vias for its abstract
+(``runs/2026-12-26-release.rst``). The tops' LEF abstracts carry every cut
+within 2 um of their edge as obstruction, which makes them large (about
+32 MB). The README lists each figure with its run and commit.

@@ -333,3 +333,34 @@ files have a typical-only view: they are estimates.
      - 0 deck markers
      - 80.0%, drop 1.08%
      - ``2026-12-25-deck-fixes.rst``
+   * - S17
+     - lane
+     - release 1.0: clean checkout of c08e8ed, empty ``build/``, sign-off
+       whole with ``--release``: SIGNOFF PASS
+     - +11.1
+     - 0
+     - +8.3
+     - 0
+     - 0 deck markers
+     - 53.8%, drop 0.53%
+     - ``2026-12-26-release.rst``
+   * - S18
+     - top A
+     - release 1.0, as S17: SIGNOFF PASS
+     - +93.0
+     - 0
+     - +14.9
+     - 0
+     - 0 deck markers
+     - 75.2%, drop 1.04%
+     - ``2026-12-26-release.rst``
+   * - S19
+     - top B
+     - release 1.0, as S17: SIGNOFF PASS
+     - +63.8
+     - 0
+     - +17.1
+     - 0
+     - 0 deck markers
+     - 80.0%, drop 1.08%
+     - ``2026-12-26-release.rst``
