@@ -168,3 +168,33 @@ $(eval $(call FLAT_RULE,flat-timing-b,$$(BUILD)/flat_b,$$(TOP_B_WORK),$$(TOP_B_R
 # option the router's repair also pads ends that meet it: on the top it then
 # added 1,190 buffers and resized 509 cells, against 9 and 20.
 ECO_HOLD_ARGS = -hold_missed_only
+
+# SLIP COUNT SATURATION
+# The lane alone slips at the full end, about once every 26 core cycles, until
+# its slip count has held 0xFFFF for 4,096 more slips (1.83 million cycles).
+SLIP_SATURATION_DIR = $(BUILD)/slip_saturation
+SLIP_SATURATION_FILES = $(LANE_RTL) $(ROOT)/rtl/models/fakeregfile_64x64.sv $(ROOT)/tb/models/asrc_kit_cells.sv \
+  $(ROOT)/tests/cases/asrc_lane_slip_tb.sv
+
+.PHONY: slip-saturation
+slip-saturation:
+	mkdir -p $(SLIP_SATURATION_DIR)
+	cd $(SLIP_SATURATION_DIR) && $(SIM) --timescale 1ns/1ps $(SLIP_SATURATION_FILES) --top asrc_lane_slip_tb --seed 1 > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	tail -2 $(SLIP_SATURATION_DIR)/run.log
+	grep -qx "SLIP SATURATION PASS" $(SLIP_SATURATION_DIR)/run.log
+
+# COMMON-MODE SATURATION
+# The tracker alone, with its integral inputs driven by the bench, steps
+# cm_corr onto and past both limits from within one to 2^16 + 1 of them.
+TRACKER_SATURATION_DIR = $(BUILD)/tracker_saturation
+TRACKER_SATURATION_RTL ?= $(ROOT)/rtl/asrc_reset_sync.sv $(ROOT)/rtl/asrc_clock_gate.sv $(ROOT)/rtl/asrc_cm_tracker.sv
+TRACKER_SATURATION_FILES = $(TRACKER_SATURATION_RTL) $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_cm_tracker_tb.sv
+
+.PHONY: tracker-saturation
+tracker-saturation:
+	mkdir -p $(TRACKER_SATURATION_DIR)
+	cd $(TRACKER_SATURATION_DIR) && $(SIM) --timescale 1ns/1ps $(TRACKER_SATURATION_FILES) --top asrc_cm_tracker_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(TRACKER_SATURATION_DIR)/run.log
+	grep -qx "TRACKER SATURATION PASS" $(TRACKER_SATURATION_DIR)/run.log
