@@ -141,9 +141,10 @@ Second reading
 Mutation survivors
 ------------------
 
-The mutants below survive every run of the bench. We give the reasoning from
-the RTL instead of a test, because no port shows the first, and no run that
-fits the bench's time reaches the others.
+The mutants below survive every run of the bench. The first is argued
+equivalent from the RTL, because no port shows it. No run that fits the
+bench's time reaches the others, so each has a directed test of its own
+outside the bench, which CI runs.
 
 .. list-table::
    :header-rows: 1
@@ -174,31 +175,31 @@ fits the bench's time reaches the others.
      - ``asrc_lane_read.sv``, a bit of ``16'hFFFF`` in the slip count's
        saturation.
      - low
-     - Not reached. A slip is declared only in RUN, and WAIT and four PRIME
-       cycles follow it. Within the ADC clock range a full-end slip also needs
-       the buffer to gain about two rows after PRIME at no more than 0.024
-       rows per core cycle, so slips come about 90 core cycles apart and
-       65,535 of them take about 5.8 million cycles (4.3 ms). Even an ADC
-       clock at twice its rate leaves six cycles per slip, 393,210 cycles,
-       against about 28,000 cycles in the longest run. The bench does not
-       reach inside the design to preset the count.
-     - ``slip_full`` and ``slip_empty`` compare every ``LANE_SLIPS`` read
-       with the model's count, which checks the increment and the count
-       below its limit.
+     - Out of the bench's reach. Within the ADC clock range the lane slips
+       no faster than about once every 26 core cycles (measured at +600 ppm
+       with R at R_MIN), so the count needs 1.72 million cycles to reach its
+       limit, against about 28,000 in the longest bench run. The bench does
+       not reach inside the design to preset the count.
+     - ``make slip-saturation`` (``tests/cases/asrc_lane_slip_tb.sv``): the
+       lane alone at +600 ppm with R at R_MIN slips 69,631 times, and the
+       count steps by one per slip, reaches 0xFFFF at slip 65,535 and holds.
+       Each of the 16 bits inverted in a copy of the RTL fails it where its
+       count stops (bit 15 at slip 32,768, bit 0 at slip 65,535).
+       ``slip_full`` and ``slip_empty`` still compare every ``LANE_SLIPS``
+       read with the model. Runs in ``runs/2026-12-26-mutant-tests.rst``.
    * - M3
      - ``asrc_cm_tracker.sv``, bit 0 of either saturation threshold, and bits
        1 to 16 of the lower threshold ``-29'sd134217728``.
      - low
      - Bit 0 is equivalent: it moves only the value equal to the limit,
-       which saturates to itself. The others are not reached. Each tracker
-       update adds the eligible lanes' mean integral shifted by cm_shift, and
-       the bench can hold an integral only at one of its limits. Integrals at
-       their limits never sum to a small positive number: the smallest step
-       up from -2^27 is 4,680 (four lanes at the upper limit, three at the
-       lower, cm_shift 12), so bits 1 to 12 cannot be reached this way, and
-       the bench's approach stops 98,156 above the limit. The upper threshold
-       is reached from above in steps of 1, with one lane at each limit.
-     - ``tracker`` drives cm_corr to both limits and compares every
-       ``CM_CORR`` read with the model. A mutant of each threshold bit, made
-       in a copy of the RTL, fails it from bit 17 up (lower) and from bit 1
-       up (upper).
+       which saturates to itself. The bench can hold an integral only at one
+       of its limits, so its smallest step up from -2^27 is 4,680 and bits 1
+       to 16 of the lower threshold are out of its reach. The tracker's own
+       test drives the integrals directly.
+     - ``make tracker-saturation`` (``tests/cases/asrc_cm_tracker_tb.sv``):
+       the tracker alone steps cm_corr onto each limit from 2^k + 1, 2^k,
+       2^k - 1 and 1 inside it (k = 1 to 16) and past it, and compares
+       cm_corr with the update rule in every cycle. In a copy of the RTL
+       every bit from 1 to 28 of either threshold fails it, and bit 0 of
+       each passes. ``tracker`` still compares every ``CM_CORR`` read with
+       the model. Runs in ``runs/2026-12-26-mutant-tests.rst``.

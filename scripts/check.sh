@@ -32,6 +32,8 @@ step() {
 step top-function signoff run signoff/asrc.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci/asrc
 step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench,coverage -j "$JOBS" --out build/signoff/ci/asrc_lane
 step reset-check make reset-check
+step tracker-saturation make tracker-saturation
+step slip-saturation make slip-saturation
 
 # LANE LAYOUT
 step lane-layout make lane-gds
