@@ -86,8 +86,11 @@ $(3)/final.def: $(4)/5_route.odb
 	cp $(4)/6_final.v $(3)/final.v
 	cp $(5) $(3)/synth.v
 
-$(3)/final.gds: $(3)/final.def
+# The GDS writer stamps the time of writing, so every date is set to one fixed
+# date, and a rebuild from the same commit gives the same bytes.
+$(3)/final.gds: $(3)/final.def $(FLOW_DIR)/common/gds_stamp.py
 	$(2) -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $(4)/6_final.gds
+	python3 $(FLOW_DIR)/common/gds_stamp.py $(4)/6_final.gds
 	cp $(4)/6_final.gds $(3)/final.gds
 
 # ECO
