@@ -100,6 +100,11 @@ export HOLD_SLACK_MARGIN = 30
 # into u_cm_tracker.pair read 1.5 ps where the flow's report read 1.2 ps and
 # sign-off's 10.4 ps, so the repair's own figure is no bound to stop at.
 export SETUP_SLACK_MARGIN = 20
+# The repair's default cap of 20% of the instances in hold buffers stopped both
+# rounds short of the margin (RSZ-0508 after 8,168 and 10,023 buffers), and a
+# register bank path kept 21 ps.
+export HOLD_BUFFER_PERCENT = 50
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/hold_buffers.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/asrc/final_layers.tcl

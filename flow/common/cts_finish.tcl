@@ -97,7 +97,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
