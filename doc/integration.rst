@@ -146,11 +146,11 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
    * - Chain
      - Clock
      - Ports
-     - Flip-flops (A / B, layouts of runs S15 and S16)
+     - Flip-flops (A / B, layouts of runs S21 and S22)
    * - 4N, 4N + 1, 4N + 2, N = 0 to 7
      - ``core_clk``
      - ``scan_in`` and ``scan_out`` of the chain's index
-     - 2,124 to 2,149 / 2,123 to 2,149
+     - 2,123 to 2,149 / 2,124 to 2,149
    * - 4N + 3
      - ``adcN_clk``
      - ``scan_in[4N + 3]``, ``scan_out[4N + 3]``
@@ -163,6 +163,17 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
      - ``axi_clk``
      - ``scan_in[33]``, ``scan_out[33]``
      - 1,733 / 1,733
+
+Spare cells
+-----------
+
+Each level carries groups of 19 RVT spare cells for metal-only changes
+(``doc/plan.rst``, Spare cells): 35 groups in each lane, 54 at the top of
+revision A and 56 at the top of revision B. Their inputs are tied low through
+a tie cell of their own group and their outputs are open. None is on a scan
+chain or a clock net, and their flip-flops are neither scan flops nor timed.
+A metal-only change on release 1.1 keeps every cell, tap and fill cell where
+it is.
 
 Power
 -----

@@ -590,6 +590,105 @@ Clock trees
 - Each ``adcN_clk`` has a short tree in the west column beside its lane's
   clock pin, continuing into the lane.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late fix in the register bank, the
+AXI slave's read path, a lane's settings, status or loop logic can be made in
+the metal layers alone. The layout flow puts them in after the first global
+placement, when every register has its place, so the RTL and the netlists
+from synthesis have none.
+
+A spare group is 19 RVT cells in three abutted rows, 3.1 um wide, so that it
+also fits in the top's 4.6 um columns between their tap cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a change
+   * - ``INVx2``, ``BUFx2``
+     - 3, 2
+     - polarity, drive and small delays
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - address decode and enables
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way mux or one more leg of a read mux
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare or a counter bit
+   * - ``DFFHQNx1``
+     - 3
+     - a new control or status bit with a two-stage synchronizer
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+Every output is left open, no spare is on a scan chain or a clock net, and
+each is fixed in place and kept from repair. A spare flip-flop added by a
+change therefore has no scan path and must be listed as such in that change.
+
+Groups are placed by two rules. First, a group goes where a register is
+furthest from any spare flip-flop, until every register has one within the
+reach below. The groups aim at 90% of the reach, because legalization and
+repair still move the registers. Second, the rest of the budget, and at least
+one group each, goes to the regions where changes are expected. At the top
+these are the floorplan's own fence regions (``south`` for the register bank
+and test control, ``north`` for the AXI slave, ``tracker`` and ``channel0`` to
+``channel6`` for the channels' settings and status registers). The lane has no
+fences, so its regions are the boxes that hold the middle 80% of the
+registers of ``u_settings``, ``u_loop`` and ``u_read`` after global placement.
+The lane's status registers lie in the last two.
+
+The reach is a quarter of the lane's width (56 um) at the top, whose registers
+lie in thin columns and channels around the lanes, and an eighth (28 um) in
+the lane, where the logic is densest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups (for reach, in regions)
+     - Spare cells
+     - Area
+     - Furthest register from a spare flip-flop
+   * - Lane
+     - 35 (26, 9)
+     - 665
+     - 86.2 um2, 1.4% of 6,150 um2
+     - 25.0 um
+   * - Top, revision A
+     - 54 (44, 10)
+     - 1,026
+     - 133.1 um2, 2.0% of 6,684 um2
+     - 50.4 um
+   * - Top, revision B
+     - 56 (46, 10)
+     - 1,064
+     - 138.0 um2
+     - 50.4 um
+
+The budget is 1.5% of the cell area at global placement in the lane, which
+ends at 1.4% of the routed cell area. The top's cell area grows 2.3 times from
+global placement to the routed layout (port and hold buffers, the clock
+trees), so its budget is 3.3% at global placement. Its registers need more
+groups than that for the reach, so the spares end at 2.0% of the top's routed
+cell area. The lane's outline is unchanged: the 54% starting utilization
+holds for the logic (52.2% placed), and the spares add 0.7 points (52.9%).
+The figures are from the layouts of the release 1.1 runs (S20 to S22 in
+``runs/runs.rst``).
+
+``make lane-spares``, ``top-spares`` and ``top-b-spares`` check each routed
+level against the record that placed its spares (``spares.txt`` in the flow's
+results): the mix of every group, its region, tied inputs, open outputs, no
+clock net or scan chain, and the reach. A metal-only change on these base
+layers is judged by sign-off's own frozen check with ``keep =
+["base_layers"]`` against this release's final DEF, which compares cells,
+masters, places and orientations, fill included.
+
 Partition budgets
 -----------------
 

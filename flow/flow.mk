@@ -33,7 +33,7 @@ TOP_B_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_B_
 # A new netlist, constraints file, configuration or hook clears the flow's
 # synthesis stage, so that every later stage is rebuilt.
 define LEVEL_RULES
-$(4)/inputs.stamp: $(5) $(6) $(wildcard $(FLOW_DIR)/$(8)/*) $(wildcard $(FLOW_DIR)/common/*.tcl)
+$(4)/inputs.stamp: $(5) $(6) $(wildcard $(FLOW_DIR)/$(8)/*) $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/common/*.mk)
 	mkdir -p $(4)
 	cp -p $(5) $(4)/1_2_yosys.v
 	cp -p $(6) $(4)/1_2_yosys.sdc
@@ -172,6 +172,25 @@ top-b-scan: $(TOP_B_WORK)/final.def $(LANE_WORK)/final.def
 	python3 $(ROOT)/scripts/scan_shift.py --top asrc --netlist $(LANE_WORK)/final.v $(TOP_B_WORK)/final.v \
 	  --record $(TOP_B_RESULTS)/scan_chains.txt --block-record $(LANE_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBS) \
 	  --model $(REGFILE_MODEL) --work $(TOP_B_WORK)/scan_shift --sim '$(SIM)'
+
+# SPARE CELLS
+# The spares of each routed level against the record that placed them: the
+# mix of every group, its region, tied inputs, open outputs, no clock net or
+# scan chain, and the reach from every register to a spare flip-flop.
+SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: lane-spares top-spares top-b-spares
+lane-spares: $(LANE_WORK)/final.def
+	python3 $(ROOT)/scripts/check_spares.py $(LANE_WORK)/final.def $(LANE_RESULTS)/spares.txt --mix $(FLOW_DIR)/common/spares.mk \
+	  --scan $(LANE_RESULTS)/scan_chains.txt --lef $(SPARE_LEFS)
+
+top-spares: $(TOP_WORK)/final.def
+	python3 $(ROOT)/scripts/check_spares.py $(TOP_WORK)/final.def $(TOP_RESULTS)/spares.txt --mix $(FLOW_DIR)/common/spares.mk \
+	  --scan $(TOP_RESULTS)/scan_chains.txt --lef $(SPARE_LEFS) $(LANE_LEF)
+
+top-b-spares: $(TOP_B_WORK)/final.def
+	python3 $(ROOT)/scripts/check_spares.py $(TOP_B_WORK)/final.def $(TOP_B_RESULTS)/spares.txt --mix $(FLOW_DIR)/common/spares.mk \
+	  --scan $(TOP_B_RESULTS)/scan_chains.txt --lef $(SPARE_LEFS) $(LANE_LEF)
 
 # PICTURES
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -41,6 +41,7 @@ step lane-floorplan make lane-check
 step lane-routed python3 scripts/check_flow.py asrc_lane build/asrc_lane/final.def build/asrc_lane/reports/asap7/asrc_lane/base signoff/pending \
   "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef"
 step lane-scan make lane-scan
+step lane-spares make lane-spares
 step lane-equivalence make lane-equiv
 step lane-early signoff run signoff/asrc_lane.toml --early build/asrc_lane/3_place.def -j "$JOBS" --out build/signoff/ci/asrc_lane.early
 
@@ -51,6 +52,7 @@ step top-floorplan make top-check
 step top-routed python3 scripts/check_flow.py asrc build/asrc/final.def build/asrc/reports/asap7/asrc/base signoff/pending \
   "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
 step top-scan make top-scan
+step top-spares make top-spares
 step top-keepout make top-final-check
 step top-equivalence make top-equiv
 step top-early signoff run signoff/asrc.toml --early build/asrc/3_place.def -j "$JOBS" --out build/signoff/ci/asrc.early
@@ -61,6 +63,7 @@ step top-b-floorplan make top-b-check
 step top-b-routed python3 scripts/check_flow.py asrc-b build/asrc_b/final.def build/asrc_b/reports/asap7/asrc/base signoff/pending \
   "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
 step top-b-scan make top-b-scan
+step top-b-spares make top-b-spares
 step top-b-keepout make top-b-final-check
 step top-b-pins make compare-pins
 step pins-selftest make compare-pins-selftest

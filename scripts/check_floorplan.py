@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import os
 import re
 import sys
 import tomllib
@@ -28,6 +29,11 @@ def read_config(path):
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if not text or text.startswith("#"):
+            continue
+        included = re.fullmatch(r"include\s+\$\(FLOW_DIR\)/(\S+)", text)
+        if included:
+            flow_dir = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+            settings.update(read_config(os.path.join(flow_dir, included.group(1))))
             continue
         match = re.fullmatch(r"export\s+(\w+)\s*(\?=|=|\+=)\s*(.*)", text)
         if not match:
@@ -185,8 +191,8 @@ def main(argv):
                 check(other == name or not overlaps(channel, other_box),
                       f"macro {other} lies in the 6 um channel at the pin edge of {name}")
         target = float(settings["LANE_UTILIZATION"])
-        value = utilization(design, sizes)
-        print(f"lane utilization {100 * value:.1f}% (target {100 * target:.0f}%)")
+        value, with_spares = utilization(design, sizes)
+        print(f"lane utilization {100 * value:.1f}% (target {100 * target:.0f}%), {100 * with_spares:.1f}% with spare cells")
         check(value <= target, f"lane utilization {100 * value:.1f}% is above {100 * target:.0f}%")
     else:
         lanes = sorted((components[f"u_lane{n}"][1][1], n) for n in range(8) if f"u_lane{n}" in components)

@@ -54,6 +54,17 @@ export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
+# SPARE CELLS
+# Put in after global placement, in the fences' regions before they are
+# released. The register bank, the AXI slave, the tracker and the channels'
+# settings and status registers get more than their share.
+include $(FLOW_DIR)/common/spares.mk
+export SPARE_REACH = 56.0
+# The top's cell area grows 2.3 times from here to the routed layout (port and
+# hold buffers, the clock trees), so the budget is 3.3% of it here.
+export SPARE_SHARE = 0.033
+export SPARE_DENSE = south north tracker channel0 channel1 channel2 channel3 channel4 channel5 channel6
+
 # SCAN
 # Each lane's core chains run from their south-edge ports through the top's own
 # core registers, one in each channel on the way, and back the same way, so

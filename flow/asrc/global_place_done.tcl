@@ -1,4 +1,5 @@
-# SCAN, THEN FENCES RELEASED
+# SPARES, SCAN, THEN FENCES RELEASED
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/release_fences.tcl
 

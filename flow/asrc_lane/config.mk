@@ -41,10 +41,18 @@ export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
+# SPARE CELLS
+# Put in after global placement, ahead of the scan stitching. The settings,
+# loop and read control, where the lane's status registers also lie, get more
+# than their share.
+include $(FLOW_DIR)/common/spares.mk
+export SPARE_REACH = 28.0
+export SPARE_DENSE = settings:u_settings.* loop:u_loop.* read:u_read.*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/asrc_lane/global_place_done.tcl
+
 # SCAN
 # Three core chains and one ADC chain, stitched by location after global
 # placement. Only the reset synchronizers, which are not scan flops, stay off.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS = {core_clk scan_in[0] scan_out[0]}
 export SCAN_CHAINS += {core_clk scan_in[1] scan_out[1]}
 export SCAN_CHAINS += {core_clk scan_in[2] scan_out[2]}
