@@ -40,7 +40,7 @@ early: lane-place top-place
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = lane-check top-check top-b-check top-final-check top-b-final-check lane-scan top-scan top-b-scan \
   lane-spares top-spares top-b-spares reset-check slip-saturation tracker-saturation flat-timing flat-timing-b \
-  compare-pins
+  clock-figures clock-figures-b compare-pins
 
 signoff: lane-gds lane-abstract top-gds top-b-gds
 	status=0; \

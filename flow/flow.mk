@@ -227,3 +227,28 @@ top-final-check:
 top-b-final-check:
 	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_B_WORK)/final.def $(FLOW_DIR)/asrc/config.mk \
 	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --routed
+
+# CLOCK FIGURES
+# Insertion delay and skew of every clock port of the top, at the slow and fast
+# corners, with the eight routed lanes in place of their views. It reads the
+# finished layouts and never rebuilds them.
+CLOCK_PORTS = core_clk axi_clk $(foreach lane,0 1 2 3 4 5 6 7,adc$(lane)_clk)
+CLOCK_THREADS = 4
+
+# target, level name, top work folder, top results folder
+define CLOCK_FIGURES_RULE
+.PHONY: $(1)
+$(1):
+	status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$$$corner CLOCK_PLATFORM=$(PLATFORM_DIR) CLOCK_NAMES='$(CLOCK_PORTS)' \
+	  CLOCK_LANE_NETLIST=$(LANE_WORK)/final.v CLOCK_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  CLOCK_TOP_NETLIST=$(3)/final.v CLOCK_TOP_SPEF=$(4)/6_final.spef CLOCK_TOP_SDC=$(TOP_SDC) \
+	  CLOCK_OUTPUT=$(3)/clock_figures_$$$$corner.tsv \
+	  openroad -exit -no_init -threads $(CLOCK_THREADS) $(ROOT)/scripts/clock_figures.tcl > $(3)/clock_figures_$$$$corner.log 2>&1 || status=1; \
+	  grep -h "CLOCK FIGURES" $(3)/clock_figures_$$$$corner.log || { echo "CLOCK FIGURES FAIL: $$$$corner printed no result"; status=1; }; \
+	done; exit $$$$status
+	python3 $(ROOT)/scripts/clock_figures.py --level $(2) --clocks '$(CLOCK_PORTS)' --output $(3)/clock_figures.rst \
+	  $(3)/clock_figures_slow.tsv $(3)/clock_figures_fast.tsv
+endef
+$(eval $(call CLOCK_FIGURES_RULE,clock-figures,asrc,$(TOP_WORK),$(TOP_RESULTS)))
+$(eval $(call CLOCK_FIGURES_RULE,clock-figures-b,asrc_b,$(TOP_B_WORK),$(TOP_B_RESULTS)))
