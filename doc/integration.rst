@@ -85,6 +85,156 @@ Clocks
   830.08 MHz nominal. The resampler absorbs up to +600 ppm between any ADC
   clock and ``core_clk`` (see ``doc/plan.rst`` for the loop range).
 
+Clock insertion delay
+---------------------
+
+The table gives, for each clock port, the insertion delay to the clock pins
+of the registers and register files of both levels, with the eight lanes
+timed in place from their own routed netlists and parasitics
+(``make clock-figures`` and ``make clock-figures-b``, on the release 1.1
+layouts of runs S21 and S22). Each figure lies midway between the early and
+late arrival of the rising edge in functional mode, with 5% OCV, and
+includes the port's modelled ``BUFx2`` driver. The skew is the latest clock
+pin less the earliest over both levels. Every port budget
+(Port timing, below) counts from the mean arrival over the top's own
+registers of that clock (the last two columns), so that is where the ADC's
+launch clock and the equalizer's capture clock must be aligned. The clock
+nets that cross a lane's edge carry no wire delay in this analysis, because
+each level's parasitics end at the edge, so the lanes' figures are a few
+picoseconds early. The register files' figures rest on their typical-only
+view and are estimates. Revision B differs from A only in the trees, and
+its full table is written by ``make clock-figures-b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, min / mean / max (ps), A
+     - Register files, min / mean / max (ps), A
+     - Skew (ps), A
+     - Mean at the top's registers (ps), A / B
+   * - ``core_clk``
+     - SS
+     - 558.2 / 571.6 / 610.2
+     - 599.4 / 605.7 / 616.5
+     - 58.3
+     - 596.2 / 623.1
+   * - ``core_clk``
+     - FF
+     - 321.1 / 333.4 / 359.0
+     - 340.9 / 346.8 / 358.1
+     - 37.8
+     - 345.0 / 350.0
+   * - ``axi_clk``
+     - SS
+     - 524.5 / 537.8 / 544.1
+     - none
+     - 19.6
+     - 537.8 / 482.8
+   * - ``axi_clk``
+     - FF
+     - 308.7 / 312.8 / 321.3
+     - none
+     - 12.6
+     - 312.8 / 288.1
+   * - ``adc0_clk``
+     - SS
+     - 137.1 / 143.5 / 149.9
+     - 166.0 / 166.9 / 168.6
+     - 31.6
+     - 140.9 / 141.2
+   * - ``adc0_clk``
+     - FF
+     - 72.1 / 77.8 / 86.7
+     - 91.1 / 91.8 / 93.0
+     - 20.9
+     - 73.8 / 74.0
+   * - ``adc1_clk``
+     - SS
+     - 137.8 / 143.1 / 149.9
+     - 166.0 / 166.9 / 168.6
+     - 30.8
+     - 140.2 / 140.3
+   * - ``adc1_clk``
+     - FF
+     - 72.8 / 77.7 / 86.7
+     - 91.1 / 91.8 / 93.0
+     - 20.2
+     - 73.5 / 73.7
+   * - ``adc2_clk``
+     - SS
+     - 169.9 / 178.4 / 186.2
+     - 191.9 / 192.8 / 194.6
+     - 24.7
+     - 185.5 / 185.7
+   * - ``adc2_clk``
+     - FF
+     - 92.7 / 94.8 / 100.0
+     - 104.5 / 105.2 / 106.3
+     - 13.6
+     - 94.8 / 94.8
+   * - ``adc3_clk``
+     - SS
+     - 170.5 / 177.7 / 184.7
+     - 192.5 / 193.4 / 195.1
+     - 24.7
+     - 183.5 / 142.4
+   * - ``adc3_clk``
+     - FF
+     - 93.0 / 94.6 / 100.3
+     - 104.8 / 105.5 / 106.6
+     - 13.6
+     - 94.1 / 75.0
+   * - ``adc4_clk``
+     - SS
+     - 172.0 / 180.4 / 188.3
+     - 194.0 / 194.9 / 196.6
+     - 24.7
+     - 187.4 / 182.6
+   * - ``adc4_clk``
+     - FF
+     - 93.8 / 96.4 / 101.1
+     - 105.5 / 106.3 / 107.4
+     - 13.6
+     - 96.9 / 93.5
+   * - ``adc5_clk``
+     - SS
+     - 172.1 / 180.9 / 189.3
+     - 194.1 / 195.0 / 196.7
+     - 24.7
+     - 188.3 / 188.3
+   * - ``adc5_clk``
+     - FF
+     - 93.7 / 96.5 / 101.0
+     - 105.5 / 106.2 / 107.3
+     - 13.6
+     - 97.2 / 97.2
+   * - ``adc6_clk``
+     - SS
+     - 171.3 / 180.5 / 189.5
+     - 193.3 / 194.2 / 196.0
+     - 24.7
+     - 188.3 / 186.0
+   * - ``adc6_clk``
+     - FF
+     - 93.4 / 95.9 / 100.7
+     - 105.1 / 105.8 / 107.0
+     - 13.6
+     - 96.3 / 96.2
+   * - ``adc7_clk``
+     - SS
+     - 171.0 / 179.1 / 187.4
+     - 193.0 / 193.9 / 195.6
+     - 24.7
+     - 185.8 / 182.1
+   * - ``adc7_clk``
+     - FF
+     - 93.2 / 95.1 / 100.5
+     - 105.0 / 105.7 / 106.8
+     - 13.6
+     - 95.0 / 93.3
+
 Resets
 ------
 
@@ -231,13 +381,13 @@ the mean at the slow and fast corners.
 Sign-off status
 ---------------
 
-The lane partition and both revisions of the top give SIGNOFF PASS in their
-whole runs (runs S14, S15 and S16, commit 225059d), and again with the
-release bars in the release 1.0 runs S17, S18 and S19, made from a clean
-checkout of commit c08e8ed with an empty ``build/``, which gave the same
-figures. The project's own checks pass on the same layouts. The views above
-were built from the release layouts by ``make views`` at commit a6550c0,
-which mends the reading of the top's DEF vias for its abstract
-(``runs/2026-12-26-release.rst``). The tops' LEF abstracts carry every cut
-within 2 um of their edge as obstruction, which makes them large (about
-32 MB). The README lists each figure with its run and commit.
+On the release 1.1 layouts (commit f5c123c) the lane partition and both
+revisions of the top give SIGNOFF PASS in their whole runs with the record,
+S20, S21 and S22, and the project's own checks pass on the same layouts
+(``runs/2026-12-26-release-1.1.rst``). The release run of 1.1, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made yet, so
+release 1.0 (runs S17 to S19, commit c08e8ed, views from commit a6550c0) is
+the last release. The views above were built from the 1.1 layouts by ``make
+views`` after S20 to S22. The tops' LEF abstracts carry every cut within
+2 um of their edge as obstruction, which makes them large (about 32 MB). The
+README lists each figure with its run and commit.

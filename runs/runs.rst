@@ -364,3 +364,34 @@ files have a typical-only view: they are estimates.
      - 0 deck markers
      - 80.0%, drop 1.08%
      - ``2026-12-26-release.rst``
+   * - S20
+     - lane
+     - release 1.1 layouts (spare cells), commit f5c123c, sign-off whole with
+       ``--record``: SIGNOFF PASS
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0 deck markers; 5 more draws clean
+     - 54.9%, drop 0.62%
+     - ``2026-12-26-release-1.1.rst``
+   * - S21
+     - top A
+     - release 1.1, as S20: SIGNOFF PASS
+     - +60.5
+     - 0
+     - +23.0
+     - 0
+     - 0 deck markers; 2 more draws clean
+     - 75.4%, drop 1.06%
+     - ``2026-12-26-release-1.1.rst``
+   * - S22
+     - top B
+     - release 1.1, as S20: SIGNOFF PASS
+     - +39.0
+     - 0
+     - +25.4
+     - 0
+     - 0 deck markers; 2 more draws clean
+     - 80.3%, drop 1.06%
+     - ``2026-12-26-release-1.1.rst``

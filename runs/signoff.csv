@@ -1,43 +1,43 @@
 name,figure,value
 asrc,bench_lane_msps,26562.6
-asrc,cell_area_um2,6440.53
+asrc,cell_area_um2,6683.56
 asrc,core_area_um2,142753
 asrc,die_area_um2,142753
 asrc,excepted_endpoints,216
 asrc,exceptions,8
-asrc,hold_slack_ns,0.014917
+asrc,hold_slack_ns,0.023035
 asrc,max_delays_ns,0.74074
 asrc,period_ns,0.74074
-asrc,power_mw,511.356
-asrc,setup_slack_ns,0.092983
-asrc,synth_cells,15301
+asrc,power_mw,520.656
+asrc,setup_slack_ns,0.060536
+asrc,synth_cells,15312
 asrc,timed_endpoints,31280
-asrc,wire_length_um,610298
+asrc,wire_length_um,615932
 asrc_b,bench_lane_msps,26562.6
-asrc_b,cell_area_um2,6347.53
+asrc_b,cell_area_um2,6812.29
 asrc_b,core_area_um2,134148
 asrc_b,die_area_um2,134148
 asrc_b,excepted_endpoints,216
 asrc_b,exceptions,8
-asrc_b,hold_slack_ns,0.017074
+asrc_b,hold_slack_ns,0.025383
 asrc_b,max_delays_ns,0.74074
 asrc_b,period_ns,0.74074
-asrc_b,power_mw,510.709
-asrc_b,setup_slack_ns,0.063775
-asrc_b,synth_cells,15301
+asrc_b,power_mw,520.352
+asrc_b,setup_slack_ns,0.039036
+asrc_b,synth_cells,15312
 asrc_b,timed_endpoints,31280
-asrc_b,wire_length_um,605218
+asrc_b,wire_length_um,613483
 asrc_lane,bench_lane_msps,26562.6
-asrc_lane,cell_area_um2,6016.38
+asrc_lane,cell_area_um2,6149.54
 asrc_lane,core_area_um2,12579.4
 asrc_lane,die_area_um2,12579.4
 asrc_lane,excepted_endpoints,52
 asrc_lane,exceptions,8
-asrc_lane,hold_slack_ns,0.008288
+asrc_lane,hold_slack_ns,0.008433
 asrc_lane,max_delays_ns,0.74074
 asrc_lane,period_ns,0.74074
-asrc_lane,power_mw,60.6397
-asrc_lane,setup_slack_ns,0.011059
+asrc_lane,power_mw,61.7501
+asrc_lane,setup_slack_ns,0.005958
 asrc_lane,synth_cells,34660
 asrc_lane,timed_endpoints,26778
-asrc_lane,wire_length_um,186156
+asrc_lane,wire_length_um,187356
