@@ -198,3 +198,18 @@ tracker-saturation:
 	  > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -2 $(TRACKER_SATURATION_DIR)/run.log
 	grep -qx "TRACKER SATURATION PASS" $(TRACKER_SATURATION_DIR)/run.log
+
+# SLOT BOOTH DIGITS
+# One output slot alone: its tap register's Booth digits against the radix-4
+# table for every sample at every tap, and its result against the rounded sum.
+SLOT_BOOTH_DIR = $(BUILD)/slot_booth
+SLOT_BOOTH_RTL ?= $(ROOT)/rtl/asrc_clock_gate.sv $(ROOT)/rtl/asrc_coeff_rom.sv $(ROOT)/rtl/asrc_lane_slot.sv
+SLOT_BOOTH_FILES = $(SLOT_BOOTH_RTL) $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_lane_slot_tb.sv
+
+.PHONY: slot-booth
+slot-booth:
+	mkdir -p $(SLOT_BOOTH_DIR)
+	cd $(SLOT_BOOTH_DIR) && $(SIM) --timescale 1ns/1ps $(SLOT_BOOTH_FILES) --top asrc_lane_slot_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(SLOT_BOOTH_DIR)/run.log
+	grep -qx "SLOT BOOTH PASS" $(SLOT_BOOTH_DIR)/run.log
