@@ -39,7 +39,7 @@ early: lane-place top-place
 # SIGNOFF_FLAGS = --release applies the release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = lane-check top-check top-b-check top-final-check top-b-final-check lane-scan top-scan top-b-scan \
-  lane-spares top-spares top-b-spares reset-check slip-saturation tracker-saturation flat-timing flat-timing-b \
+  lane-spares top-spares top-b-spares reset-check slip-saturation tracker-saturation slot-booth flat-timing flat-timing-b \
   clock-figures clock-figures-b compare-pins
 
 signoff: lane-gds lane-abstract top-gds top-b-gds

@@ -141,10 +141,11 @@ Second reading
 Mutation survivors
 ------------------
 
-The mutants below survive every run of the bench. The first is argued
-equivalent from the RTL, because no port shows it. No run that fits the
-bench's time reaches the others, so each has a directed test of its own
-outside the bench, which CI runs.
+The mutants below survive every run of the bench. M1 and M4 are argued
+equivalent from the RTL, because no port shows them; M4 changes a register's
+value, so a unit test that reads the register kills it. No run that fits the
+bench's time reaches M2 and M3, so each has a directed test of its own
+outside the bench. CI runs every directed test.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,20 @@ outside the bench, which CI runs.
        every bit from 1 to 28 of either threshold fails it, and bit 0 of
        each passes. ``tracker`` still compares every ``CM_CORR`` read with
        the model. Runs in ``runs/2026-12-26-mutant-tests.rst``.
+   * - M4
+     - ``asrc_lane_slot.sv``, the Booth recoder's negate bit: ``code[1] &&
+       code[0]`` stuck at 0 in ``!(code[1] && code[0])``, so the digit of
+       bits 111 (zero) is held with negate set (lane's mutation check,
+       ``g_slot[4]``, release run of 1.1).
+     - none
+     - Equivalent at the ports. A negated zero digit has no magnitude, so its
+       partial product is the sign-extended all-ones word shifted by 2k, that
+       is -4^k, and the Booth correction adds 4^k back: the product is equal
+       modulo 2^14. The tap register holds a different word, which only scan
+       capture shows, and every run of the bench passes with the mutant.
+     - ``make slot-booth`` (``tests/cases/asrc_lane_slot_tb.sv``): one slot
+       alone, every sample at every tap under each select, compares the tap
+       register's digits with the radix-4 table and the result with the
+       rounded, saturated sum. With the mutant in a copy of the RTL, 10,377
+       of 89,334 digits differ and none of the 4,961 results, so it fails.
+       Runs in ``runs/2026-12-26-booth-mutant.rst``.

@@ -34,6 +34,7 @@ step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench,c
 step reset-check make reset-check
 step tracker-saturation make tracker-saturation
 step slip-saturation make slip-saturation
+step slot-booth make slot-booth
 
 # LANE LAYOUT
 step lane-layout make lane-gds
