@@ -92,7 +92,8 @@ The table gives, for each clock port, the insertion delay to the clock pins
 of the registers and register files of both levels, with the eight lanes
 timed in place from their own routed netlists and parasitics
 (``make clock-figures`` and ``make clock-figures-b``, on the release 1.1
-layouts of runs S21 and S22). Each figure lies midway between the early and
+layouts of runs S21 and S22; the release run S24 and S25 gave the same
+figures). Each figure lies midway between the early and
 late arrival of the rising edge in functional mode, with 5% OCV, and
 includes the port's modelled ``BUFx2`` driver. The skew is the latest clock
 pin less the earliest over both levels. Every port budget
@@ -381,13 +382,12 @@ the mean at the slow and fast corners.
 Sign-off status
 ---------------
 
-On the release 1.1 layouts (commit f5c123c) the lane partition and both
-revisions of the top give SIGNOFF PASS in their whole runs with the record,
-S20, S21 and S22, and the project's own checks pass on the same layouts
-(``runs/2026-12-26-release-1.1.rst``). The release run of 1.1, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made yet, so
-release 1.0 (runs S17 to S19, commit c08e8ed, views from commit a6550c0) is
-the last release. The views above were built from the 1.1 layouts by ``make
-views`` after S20 to S22. The tops' LEF abstracts carry every cut within
+Release 1.1 is the current release. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 8300bef gave SIGNOFF PASS for the lane
+partition (S23) and both revisions of the top (S24, S25), every own check
+passed, and it built the views above (``runs/2026-12-26-release-1.1.rst``).
+Its layouts are those of commit f5c123c, which the record runs S20 to S22
+judged, byte for byte. Release 1.0 is runs S17 to S19 (commit c08e8ed, views
+from commit a6550c0). The tops' LEF abstracts carry every cut within
 2 um of their edge as obstruction, which makes them large (about 32 MB). The
 README lists each figure with its run and commit.

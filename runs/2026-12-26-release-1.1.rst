@@ -81,10 +81,113 @@ comparison. CI (``make check``) on a clean checkout of f5c123c passed all 29
 steps. ``make views`` built the hand-off views of the three levels from the
 same layouts and reports (12 files each, each naming a SIGNOFF PASS report).
 
+Release run: S23, S24 and S25
+-----------------------------
+
+A clean checkout of commit 8300bef, with an empty ``build/`` and an empty
+home folder:
+
+1. ``make THREADS=7 lane-gds lane-abstract``, then the top's netlist, then
+   ``make top-gds`` and ``make top-b-gds`` side by side, 7 threads each
+   (16:09 to 16:24 UTC). ``make signoff`` builds the same targets one after
+   the other; they were built first only to run the two tops side by side.
+   The three GDS files have the same sha256 as those that S20 to S22 judged
+   (``f311d562``, ``63bee6b8``, ``b2b11699``).
+2. ``make signoff THREADS=7 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release``
+   (16:24 to 19:25 UTC): the whole sign-off of each level with the release
+   bars, one level at a time (lane 10 minutes, top A 73, top B 52), then the
+   project's own checks, then the hand-off views. It ended with status 0.
+
+S23, ``asrc_lane``, release bars::
+
+  PASS  slack        42 of 42 items passed, 119 s
+  PASS  drc          3 of 3 items passed, 441 s
+          note: the deck ran on 36 of the die's 138 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 560 s
+          note: survivor 0 (all): rtl/asrc_lane_slot.sv:52: 'code[1] && code[0]' stuck at 0 in '!(code[1] && code[0])', ...
+  PASS  ir           2 of 2 items passed, 623 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... power_mw=61.75 period_ns=0.74074 setup_slack_ns=0.005958 hold_slack_ns=0.008433 ...
+  SIGNOFF PASS asrc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S24, ``asrc`` (revision A), release bars::
+
+  PASS  mutants      2 of 2 items passed, 796 s
+          note: survivor 0 (all): rtl/asrc_lane_read.sv:199: bit 1 of a constant inverted in 'state_next == STATE_PRIME', ...
+  PASS  drc          3 of 3 items passed, 2277 s
+          note: the deck ran on 293 of the die's 1464 windows; --seed draws others
+  PASS  routing      6 of 6 items passed, 4377 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... power_mw=520.66 period_ns=0.74074 setup_slack_ns=0.060536 hold_slack_ns=0.023035 ...
+  SIGNOFF PASS asrc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+S25, ``asrc_b`` (revision B), release bars::
+
+  PASS  frozen       2 of 2 items passed, 103 s
+  PASS  drc          3 of 3 items passed, 1667 s
+          note: the deck ran on 279 of the die's 1392 windows; --seed draws others
+  PASS  routing      6 of 6 items passed, 3081 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... power_mw=520.35 period_ns=0.74074 setup_slack_ns=0.039036 hold_slack_ns=0.025383 ...
+  SIGNOFF PASS asrc_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of the three reports equals the figure of S20, S21 and S22, and
+the record check compared them with ``runs/signoff.csv``. The deck ran on the
+same default draws as S20 to S22 (the same counts of stock-block markers), so
+the release run adds no window to ``runs/2026-12-26-deck-draws.rst``.
+
+The lane's mutation check drew a different set of mutants from S20's and
+found one survivor, a Booth digit's negate bit in the output slot; the check
+passed with 29 of 30 (at least 85% asked). It is M4 in
+``doc/design_review.rst``, equivalent at the ports, and the later directed
+test ``make slot-booth`` kills it (``runs/2026-12-26-booth-mutant.rst``).
+The tops' survivor is M1, as in every earlier run.
+
+Own checks, from the same ``make signoff``::
+
+  PASS asrc_lane utilization 52.2% (target 54.0%), 52.9% with spare cells
+  PASS SLVT 6.6% of 39597 cells (L 12409, R 24594, SL 2594), limit 25%
+  PASS SLVT 10.0% of 41294 cells (L 13034, R 24140, SL 4120), limit 25%
+  PASS SLVT 8.3% of 40652 cells (L 14320, R 22958, SL 3374), limit 25%
+  PASS asrc floorplan: 2700 pins, 198478 components
+  PASS asrc floorplan: 2700 pins, 173924 components
+  SCAN SHIFT PASS: 4 chains
+  SCAN SHIFT PASS: 34 chains
+  SCAN SHIFT PASS: 34 chains
+  PASS 35 spare groups, 665 cells, every input tied, no output loaded, none on a clock net or scan chain; 6565 registers, furthest 25.0 um ...
+  PASS 54 spare groups, 1026 cells, every input tied, no output loaded, none on a clock net or scan chain; 6175 registers, furthest 50.4 um ...
+  PASS 56 spare groups, 1064 cells, every input tied, no output loaded, none on a clock net or scan chain; 6175 registers, furthest 50.4 um ...
+  RESET CHECK PASS
+  SLIP SATURATION PASS
+  TRACKER SATURATION PASS
+  FLAT TIMING func slow setup 9.2 ps hold 20.2 ps
+  FLAT TIMING func fast setup 281.7 ps hold 8.3 ps
+  FLAT TIMING shift slow setup 238.7 ps hold 20.2 ps
+  FLAT TIMING shift fast setup 448.3 ps hold 8.3 ps
+  FLAT TIMING func slow setup 9.2 ps hold 28.1 ps
+  FLAT TIMING func fast setup 284.9 ps hold 8.3 ps
+  FLAT TIMING shift slow setup 129.0 ps hold 28.1 ps
+  FLAT TIMING shift fast setup 396.0 ps hold 8.3 ps
+  CLOCK FIGURES: 10 clocks at 2 corners, written to .../build/asrc/clock_figures.rst
+  CLOCK FIGURES: 10 clocks at 2 corners, written to .../build/asrc_b/clock_figures.rst
+  COMPARE PINS PASS: 1544 west, 968 east and 70 south pins equal, 118 north pins in order at the same x on the new edge; ...
+  VIEWS asrc_lane: 12 files in .../build/views/asrc_lane, sign-off verdict PASS
+  VIEWS asrc: 12 files in .../build/views/asrc, sign-off verdict PASS
+  VIEWS asrc_b: 12 files in .../build/views/asrc_b, sign-off verdict PASS
+
+The four flat-timing lines of each revision are func and shift at the slow
+and fast corners, revision A first.
+
 What was not run
 ----------------
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the commit
-that holds the new record has not been run. It takes about three and a half
-hours, and it is what declares release 1.1. Until then release 1.0 (commit
-2875bc2) is the last release.
+- The base-layer comparison of two final DEFs is sign-off's ``[frozen]``
+  check with ``keep = ["base_layers"]``; it has nothing to compare until the
+  metal-only release, so it was not run here (``doc/plan.rst``, Spare
+  cells).
+- ``make slot-booth`` was added after the release commit and is not part of
+  this ``make signoff``; CI runs it.
+- The release run drew the same deck windows as S20 to S22; the windows that
+  no draw reached were not checked.

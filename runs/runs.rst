@@ -395,3 +395,34 @@ files have a typical-only view: they are estimates.
      - 0 deck markers; 2 more draws clean
      - 80.3%, drop 1.06%
      - ``2026-12-26-release-1.1.rst``
+   * - S23
+     - lane
+     - release 1.1: clean checkout of 8300bef, empty ``build/``, sign-off
+       whole with ``--release``: SIGNOFF PASS
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0 deck markers
+     - 54.9%, drop 0.62%
+     - ``2026-12-26-release-1.1.rst``
+   * - S24
+     - top A
+     - release 1.1, as S23: SIGNOFF PASS
+     - +60.5
+     - 0
+     - +23.0
+     - 0
+     - 0 deck markers
+     - 75.4%, drop 1.06%
+     - ``2026-12-26-release-1.1.rst``
+   * - S25
+     - top B
+     - release 1.1, as S23: SIGNOFF PASS
+     - +39.0
+     - 0
+     - +25.4
+     - 0
+     - 0 deck markers
+     - 80.3%, drop 1.06%
+     - ``2026-12-26-release-1.1.rst``
