@@ -138,6 +138,159 @@ Second reading
      - ``model/loop.py`` at the corners of the ranges; testbench run
        ``registers`` (clamps).
 
+Release 1.2 review
+------------------
+
+We worked the sticky ``lock_lost`` bit of release 1.2 through the Lock loss
+section of ``doc/interface.rst`` and the patch to the register bank, cycle by
+cycle. These cases hold:
+
+- each of ``axi_rst_n``, ``core_rst_n``, ``adcN_rst_n`` and a cleared
+  ``LANE_CTRL.enable`` in mid-traffic, the two domain resets together, and
+  an access in the first cycle after each release
+- a fall and a clearing write on one edge, where the set wins
+- a read that reaches the bank on the edge of a fall, which returns the old
+  locked bit and the old ``lock_lost`` together
+- a fall and a new lock between two ``axi_clk`` edges, which cannot happen
+  because a lane needs 1,024 cycles to lock again
+- writes with bit 3 or ``s_axi_wstrb[0]`` low, reads, and unaligned or
+  unmapped addresses, none of which clears the bit
+
+The spare figures below come from the spare records and the layouts of the
+release 1.1 rebuild after clock tree synthesis, where no cell moves any more.
+Distances are measured in a straight line to the nearest ``copy_locked``
+register unless stated. The bench figures come from the simulator on a
+patched copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The bench's register model still reads ``LANE_STATUS[3]`` as zero,
+       and there is no bench patch in ``eco/``, so release 1.2 runs the
+       frozen bench on the patched RTL. Run ``adc_reset`` locks every lane,
+       holds one lane's ADC reset and fails with "status read of 0x10c
+       returned 0x0000000c, expected 0x00000004". The nine other runs that we
+       repeated pass (``reset_sweep`` with seed 1 only), but none of them
+       writes ``LANE_STATUS``. The clear, a clear with ``s_axi_wstrb[0]``
+       low and a clear on the edge of a fall are never exercised.
+     - high
+     - A bench patch gives the model the bit. It is set on the fall of the
+       model's own copy of locked, cleared by a write with bit 3 and
+       ``s_axi_wstrb[0]`` high, and cleared by the AXI reset. Clearing writes
+       with and without the strobe, and one timed onto a fall, go into
+       existing runs, because the bench already holds its limit of 12 runs.
+     - Open. Runs ``adc_reset`` and ``registers`` once the bench patch
+       exists, and ``make bank-lock-lost``
+       (``tests/cases/asrc_register_bank_tb.sv``, not yet written) for the
+       cases at the bank's edges.
+   * - L2
+     - We estimate the change at 8 flip-flops and 46 gates. Each lane takes
+       a NOR2 for the fall, an AOI21 for the held value and its clear, an
+       OAI21 for the next value and an inverter for the flip-flop's inverted
+       output. The clear decode takes two NAND2 and a NOR2, the read leg four
+       AOI22, three NAND2, two NOR2 and an OAI21, and the reset one more
+       inverter. A group offers at most eight two-input gates besides its
+       inverters, so the 37 such gates need at least five groups. Within
+       60 um revision A has two groups (``spare_27`` at 9 um and
+       ``spare_13`` at 43 um, so 6 flip-flops and 16 gates) and revision B
+       four (12 flip-flops and 32 gates). Within 120 um A has 10 groups and
+       B 11, so the change fits only by taking every south group and the
+       channel 0 groups across lane 0. Once the eight nearest spare
+       flip-flops are used, a register of the bank lies 79.7 um (A) and
+       73.0 um (B) from the nearest free one, measured as the spare check
+       measures, against the reach of 56 um.
+     - medium
+     - Release 1.2 takes spares up to 120 um away and records this gap by
+       kind, count and distance in its run record. The changed layout's
+       timing must show that the longer nets close. The next change of the
+       base layers gives the south region enough groups beside the status
+       copy registers for a change of this size, about six groups within
+       30 um, and restores the reach there.
+     - The mapping's report of used and left spares by region. ``make
+       top-spares`` on the changed layout, open (L3).
+   * - L3
+     - ``make top-spares`` and ``top-b-spares`` require every spare input
+       on its tie net, no spare output driving a net and no spare on a clock
+       net. The changed layout breaks all three for about 54 cells by
+       design, so the check fails as written, and the plan does not say what
+       it checks after a change. Flat timing and the clock figures exempt
+       every ``spare_NN_flopN`` clock pin by name, so a ``lock_lost``
+       flip-flop whose clock was left on its tie passes both unseen.
+     - medium
+     - The mapping writes the list of spares that it used. The spare check
+       reads it, holds the unused cells to the present rules, requires the
+       used ones to be off their tie with each flip-flop on an ``axi_clk``
+       leaf, and prints the reach over the free flip-flops as a figure.
+       Flat timing and the clock figures exempt only unused spares.
+     - Open. Equivalence of the changed layout with the patched RTL also
+       catches a flip-flop left unclocked.
+   * - L4
+     - ``locked`` can be high for a single core cycle, when a slip or an ADC
+       or core reset breaks the cycle after the 1,024th good one. If the
+       channel register then holds it high only between two ``axi_clk``
+       edges, the copy never rises and ``lock_lost`` stays 0. The Latencies
+       row for ``sts_locked`` falling on edge e promises a set for every such
+       fall, so a check written from it fails at half of the phases.
+     - low
+     - No change to the logic, because no read could have returned locked at
+       1 either. The Latencies row applies to a fall that the copy saw high,
+       and the Lock loss section states that a lock held for one core cycle
+       can leave no trace.
+     - ``make bank-lock-lost`` drives ``status_locked`` high for one core
+       cycle at both phases of ``axi_clk``. Open, the test is not yet
+       written.
+   * - L5
+     - Two statements of the Lock loss section fail. "No read returns locked
+       at 0 with bit 3 at 0 after a fall" is false once software clears the
+       bit while the lane is still out of lock, or after an AXI reset. The
+       list of causes names "a setpoint or ratio written while the lane is
+       locked", but a setpoint moved by less than 64 samples minus the
+       present error, or a small change of R_nom, keeps the lane locked and
+       the bit at 0.
+     - low
+     - The first reads "between a fall and the next clear or AXI reset". The
+       second says that such writes set the bit only where they break lock.
+     - ``make bank-lock-lost`` for the first. Open.
+   * - L6
+     - The Scan section points to a section on the scan loss of release 1.2
+       that does not exist, so the loss is stated nowhere. The eight spare
+       flip-flops can be neither loaded nor observed, so no pattern tests
+       the change's gates, and ``lock_lost`` is unknown in every capture.
+       It reaches ``response_data[3]`` on the AXI chain in every pattern
+       that decodes a lane status read. After scan test the bits hold what
+       the shift left until an AXI reset.
+     - low
+     - Add the section. It lists the eight flip-flops and the change's gates
+       as untested by scan, has the pattern generator treat the flip-flops
+       as unknown sources and mask ``response_data[3]`` where they reach it,
+       and requires an AXI reset after scan test before the bits are read.
+     - ``make top-scan`` shifts every chain, whose lengths do not change.
+       The untested fault count is open.
+   * - L7
+     - The plan joins each new flip-flop's clock to the leaf that clocks the
+       same lane's status copy, so that it shares the copy's clock arrival.
+       At revision A the copies hang on ``clknet_leaf_28_axi_clk`` (lanes
+       0, 1, 2, 3 and 6) and ``clknet_leaf_25_axi_clk`` (lanes 4, 5 and 7),
+       each with 20 sinks within a 14.4 um half-perimeter. Only the three
+       flip-flops of ``spare_27`` lie beside them, and the other five lie 43
+       to 67 um away (two at revision B). Such a leaf grows several times,
+       the new flip-flop's clock lags the copy's, and the registers already
+       on the leaf move too, among them status copies whose hold toward the
+       core domain was repaired (S1).
+     - low
+     - Each new flip-flop takes its clock from the ``axi_clk`` leaf nearest
+       to it, and the copies' leaves stay as they are. The changed layout's
+       timing sign-off judges the set path.
+     - Sign-off timing and clock checks of the changed layout, not yet run.
+       Open.
+
 Mutation survivors
 ------------------
 

@@ -277,8 +277,9 @@ outside it is written, and read back the clamped value.
      - [31:0] R_nom (0x7DED097B)
    * - 0x10C + 0x20 N
      - ``LANE_STATUS``
-     - RO
-     - [0] running; [1] locked; [2] ADC reset seen; [28:16] occupancy, signed
+     - RO, bit 3 W1C
+     - [0] running; [1] locked; [2] ADC reset seen; [3] ``lock_lost`` (0);
+       [28:16] occupancy, signed
    * - 0x110 + 0x20 N
      - ``LANE_RATIO``
      - RO
@@ -295,6 +296,66 @@ outside it is written, and read back the clamped value.
 Any other address answers ``SLVERR`` (2'b10), writes nothing and reads zero.
 Every mapped address answers ``OKAY``, including a write to a read-only
 register, which changes nothing.
+
+Lock loss
+---------
+
+``LANE_STATUS[3]`` (``lock_lost``) tells software that lane N has dropped out
+of lock since the bit was last cleared, even if the lane has locked again
+since. It is set on the ``axi_clk`` edge at which the bank's copy of the
+lane's locked bit falls from 1 to 0, which is the edge at which a read would
+first return locked at 0. It stays set until a write to that lane's
+``LANE_STATUS`` with bit 3 at 1 and ``s_axi_wstrb[0]`` high reaches the bank.
+A write with bit 3 at 0, or with ``s_axi_wstrb[0]`` low, leaves it as it is.
+Every other bit of ``LANE_STATUS`` stays read-only, and the write answers
+``OKAY``. The bit was added in release 1.2.
+
+The bit follows the bank's copy, not the lane's port, so it is set by every
+fall of the copy, whatever the cause: a loop that loses lock, a setpoint or
+ratio write that moves the error out of the lock band, ``LANE_CTRL.enable``
+cleared, or a reset that sends the lane to OFF. The copy samples the status on
+``axi_clk`` edges only, so a lock that lasts a single core cycle between two
+of them is never seen and leaves no trace, as it leaves none in the locked
+bit. After scan test the bit holds an arbitrary value until ``axi_rst_n`` has
+been asserted. Where requests and resets meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The copy falls on the edge at which a clearing write reaches the bank
+     - The bit stays set. A fall is never lost to a clear.
+   * - A read and a clearing write of the same ``LANE_STATUS`` wait in the
+       same cycle
+     - The write goes first, as for every register. The read returns bit 3 at
+       0 unless the copy fell between the two.
+   * - A read reaches the bank on the edge at which the copy falls
+     - The read returns locked at 1 and bit 3 as it was. The next read
+       returns locked at 0 and bit 3 at 1. Between a fall and the next clear
+       or AXI reset, no read returns locked at 0 with bit 3 at 0.
+   * - ``axi_rst_n`` asserted
+     - The bit is cleared at the first ``axi_clk`` edge after the bank's
+       synchronized reset has gone low, and held at 0 while it is low. A
+       fall while the bank is in reset is not recorded.
+   * - First access after the release of ``axi_rst_n``
+     - Reads 0, unless the copy has fallen since the bank left reset. A
+       clearing write in that cycle is accepted and clears as usual.
+   * - ``core_rst_n`` asserted
+     - Every lane goes to OFF, so the bit is set for every lane that was
+       locked, once the reset has passed the status pipeline. It stays set
+       after the release and the next lock, until it is cleared. Lanes that
+       were not locked keep their bit.
+   * - First access after the release of ``core_rst_n``
+     - The bank was not reset, so the access behaves as in normal operation.
+       A lane that was locked when the reset came reads bit 3 at 1.
+   * - ``core_rst_n`` and ``axi_rst_n`` together
+     - The bit is 0 after the release of ``axi_rst_n`` if the copy fell
+       while the bank was in reset, and 1 if the bank left reset while the
+       copy still held a lock that then fell.
+   * - ``adcN_rst_n`` asserted on a locked lane, or ``LANE_CTRL.enable``
+       cleared on a locked lane
+     - The lane goes to OFF and its bit is set. Other lanes keep theirs.
 
 Access rules
 ------------
@@ -375,6 +436,12 @@ response link (S = 4). An idle slave is one with no request outstanding.
      - 1, 2 and 3
    * - Top: a lane status output changing on edge e to the bank's copy
      - first ``axi_clk`` edge at or after e + 2
+   * - Top: the lane's ``sts_locked`` falling on edge e to ``lock_lost``
+       set, on the same edge as the copy, where the copy held it high
+     - first ``axi_clk`` edge at or after e + 2
+   * - Top: clearing write, last of the address and data handshakes to
+       ``lock_lost`` cleared (idle slave)
+     - 12 (2S + 4)
    * - Top: read, ``s_axi_arready`` handshake on edge a to ``s_axi_rvalid``
        rising (idle slave)
      - 22 (4S + 6)

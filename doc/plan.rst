@@ -404,6 +404,10 @@ one AXI-domain chain, 34 in all. Every clock gate takes ``scan_en`` on its
 test enable. Only the reset synchronizers' flip-flops are left off the
 chains.
 
+The eight ``lock_lost`` flip-flops of release 1.2 are spare flip-flops wired
+in metal after the chains were stitched, so they are on no chain (Scan loss
+in release 1.2 below).
+
 At the top the chains are stitched by location after placement. Each lane's
 ADC chain leaves the lane and continues through that lane's capture
 registers to its port. Each of the lane's core chains enters it from the top's
@@ -689,6 +693,56 @@ layers is judged by sign-off's own frozen check with ``keep =
 ["base_layers"]`` against this release's final DEF, which compares cells,
 masters, places and orientations, fill included.
 
+Metal-only changes
+------------------
+
+A change after the base masks are frozen is made on the routed top of each
+revision as the layout flow left it, in these steps:
+
+- The base is release 1.1's routed top, rebuilt by make from the frozen RTL
+  and flow. Its GDS must equal release 1.1's, byte for byte, before the
+  change is applied.
+- The change is written as a small netlist of the spare kinds, whose inputs
+  are signals that the top already has: the request link's last stage, the
+  bank's synchronized reset, the status copy registers and their inputs, and
+  the response register. Registers are found by name. A decode that the
+  change could share is taken only where its logic function, evaluated from
+  the base netlist, equals the one needed.
+- The gates that the late request signals pass through (the read mux, its
+  selects and the clear decode) take the fewest spare groups nearest to the
+  bank's status registers that hold them. A spare of another kind stands in
+  where its other inputs, left on the tie cell, make it the same gate (an
+  AOI21 with B low is a NAND2, for example). Then each lane's gates and
+  flip-flop take one group, the nearest that holds them all, the lane with
+  the least setup slack at its status copy first.
+- A new flip-flop's clock joins the nearest leaf of the AXI clock tree whose
+  clock arrives no earlier than at the status copy of its lane (within 5 ps),
+  one new flip-flop to a leaf, so that the new register has the copy's time
+  for its input and no leaf's load grows much.
+- The spares' inputs leave the tie cells, and only the nets that the change
+  touches lose their wires and are routed again by the global and detailed
+  routers in incremental mode.
+- No cell is added, removed, moved or resized, and the fill stays, so every
+  base layer is unchanged. Sign-off's frozen check compares the changed
+  layout with the base (``keep = ["base_layers", "pins", "outline"]``).
+- The new flip-flops are on no scan chain.
+
+If the spares within reach cannot make a change, the gap is a finding about
+the spare plan, recorded by kind, count and distance. Base cells are never
+added to make a change fit.
+
+Scan loss in release 1.2
+------------------------
+
+The eight ``lock_lost`` flip-flops are spare flip-flops wired after the
+chains were stitched, so shift can neither load nor read them, and no
+pattern tests the gates of the change. Their values are unknown in every
+capture and reach ``response_data[3]`` of the AXI chain through the read
+mux, so the pattern generator must treat them as unknown sources and mask
+``response_data[3]`` in patterns that decode a ``LANE_STATUS`` read. After
+scan test the bits hold arbitrary values until ``axi_rst_n`` is asserted.
+The chains themselves do not change.
+
 Partition budgets
 -----------------
 
@@ -808,4 +862,21 @@ or a failing test, named in its commit.
 Directed phases added to the bench since then (run S7) bring the top's
 coverage to 100% of lines and branches with the RTL unchanged. The mutants
 that still survive are listed with their reasons in ``doc/design_review.rst``.
+
+Release 1.2 makes the first change after freeze. A lane that dropped out of
+lock and locked again between two reads of ``LANE_STATUS`` left no trace, so
+software could not tell that the lane's output had been disturbed. The
+register bank now keeps a sticky ``lock_lost`` bit per lane, set when its copy
+of the locked bit falls and cleared by software (``doc/interface.rst``, Lock
+loss). The lane does not change, and the top's change stays inside the
+register bank and its read path: eight flip-flops, the set and clear logic,
+and one more leg of bit 3 of the read mux.
+
+Because the base layers of release 1.1 are frozen, the change is made in the
+metal layers alone, on the spare cells (Spare cells below). The frozen RTL,
+bench and flow stay as they are, so that make rebuilds release 1.1's routed
+database. ``eco/`` holds the change to the RTL and the bench as a patch that
+make applies to a copy, and the layout script that maps the change onto spare
+cells of that database. The copy's RTL is synthesized only to prove the
+changed layout equal to it.
 
