@@ -43,6 +43,17 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
 	$(SYNTH_ENV) MACRO_LIBS='$(LANE_SLOW_LIB)' $(SYNTH) $(ROOT)/tools/synth.tcl asrc - $(TOP_SDC) $@ $(@:.v=.stat) asrc_lane '$(TOP_KEPT_MODULES)' \
 	  $(TOP_RTL) > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
 
+# The release 1.2 RTL, a patched copy of the frozen sources, is synthesized
+# only to prove the changed layout equal to it.
+ECO_SOURCE = $(BUILD)/eco/src
+ECO_NETLIST = $(BUILD)/eco/synth/asrc.v
+ECO_RTL = $(addprefix $(ECO_SOURCE)/rtl/,$(notdir $(TOP_RTL)))
+
+$(ECO_NETLIST): $(ECO_SOURCE)/patched $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
+	mkdir -p $(dir $@)
+	$(SYNTH_ENV) MACRO_LIBS='$(LANE_SLOW_LIB)' $(SYNTH) $(ROOT)/tools/synth.tcl asrc - $(TOP_SDC) $@ $(@:.v=.stat) asrc_lane '$(TOP_KEPT_MODULES)' \
+	  $(ECO_RTL) > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
+
 # LAYOUT
 # The stock flow runs on the router with the synthesized netlist; -o keeps make
 # from rebuilding the netlist that the flow's synthesis stage would copy.
@@ -76,6 +87,17 @@ reset-check:
 	  || (tail -5 run.log; exit 1)
 	tail -1 $(RESET_CHECK_DIR)/run.log
 	grep -qx "RESET CHECK PASS" $(RESET_CHECK_DIR)/run.log
+
+# The same check on the patched sources of release 1.2
+ECO_RESET_CHECK_FILES = $(subst $(ROOT)/,$(ECO_SOURCE)/,$(RESET_CHECK_FILES))
+
+.PHONY: reset-check-eco
+reset-check-eco: $(ECO_SOURCE)/patched
+	mkdir -p $(RESET_CHECK_DIR)_eco
+	cd $(RESET_CHECK_DIR)_eco && $(SIM) --timescale 1ns/1ps $(ECO_RESET_CHECK_FILES) --top asrc_reset_check_tb --seed 1 > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	tail -1 $(RESET_CHECK_DIR)_eco/run.log
+	grep -qx "RESET CHECK PASS" $(RESET_CHECK_DIR)_eco/run.log
 
 # EQUIVALENCE
 # The last netlist of each level's layout flow against its RTL. The scan chains
@@ -135,6 +157,22 @@ top-equiv: $(TOP_FINAL_NETLIST)
 	python3 $(ROOT)/tools/equiv_netlist.py $(TOP_FINAL_NETLIST) $(TOP_EQUIV)/inputs/netlist.v --output scan_out $(TOP_SCAN_PINS)
 	$(call EQUIV_JOB,$(TOP_EQUIV),asrc,$(TOP_CLOCKS))
 	cd $(TOP_EQUIV) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml
+
+# The changed layouts of release 1.2 against the patched RTL
+.PHONY: top-eco-equiv top-b-eco-equiv
+define ECO_EQUIV_RULE
+$(1): $(ECO_SOURCE)/patched
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
+	$(SYNTH) ref --top asrc $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --blackbox asrc_lane \
+	  --remove-port scan_out -o $(2)/inputs/reference.v --findings $(2)/findings.txt \
+	  $(ECO_RTL) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
+	python3 $(ROOT)/tools/equiv_netlist.py $(3) $(2)/inputs/netlist.v --output scan_out $(TOP_SCAN_PINS)
+	$(call EQUIV_JOB,$(2),asrc,$(TOP_CLOCKS))
+	cd $(2) && cd "$$$$(pwd -P)" && $(EQUIV) --config job.yaml
+endef
+$(eval $(call ECO_EQUIV_RULE,top-eco-equiv,$(BUILD)/asrc_eco/equiv,$(BUILD)/asrc_eco/final.v))
+$(eval $(call ECO_EQUIV_RULE,top-b-eco-equiv,$(BUILD)/asrc_b_eco/equiv,$(BUILD)/asrc_b_eco/final.v))
 
 # FLAT TIMING
 # Each mode and corner times the routed top with the eight routed lanes in
@@ -213,3 +251,21 @@ slot-booth:
 	  > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -2 $(SLOT_BOOTH_DIR)/run.log
 	grep -qx "SLOT BOOTH PASS" $(SLOT_BOOTH_DIR)/run.log
+
+# BANK LOCK LOSS
+# The register bank of release 1.2 alone, with its request link and status
+# inputs driven edge by edge, against the lock_lost rules. The test and the
+# kit cells come from the patched copy; BANK_LOCK_LOST_RTL_DIR=$(ROOT)/rtl runs
+# it on release 1.1's bank, where it must fail.
+BANK_LOCK_LOST_DIR ?= $(BUILD)/bank_lock_lost
+BANK_LOCK_LOST_RTL_DIR ?= $(ECO_SOURCE)/rtl
+BANK_LOCK_LOST_FILES = $(foreach module,asrc_reset_sync asrc_clock_gate asrc_register_bank,$(BANK_LOCK_LOST_RTL_DIR)/$(module).sv) \
+  $(ECO_SOURCE)/tb/models/asrc_kit_cells.sv $(ECO_SOURCE)/tests/cases/asrc_register_bank_tb.sv
+
+.PHONY: bank-lock-lost
+bank-lock-lost: $(ECO_SOURCE)/patched
+	mkdir -p $(BANK_LOCK_LOST_DIR)
+	cd $(BANK_LOCK_LOST_DIR) && $(SIM) --timescale 1ns/1ps $(BANK_LOCK_LOST_FILES) --top asrc_register_bank_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(BANK_LOCK_LOST_DIR)/run.log
+	grep -qx "BANK LOCK LOST PASS" $(BANK_LOCK_LOST_DIR)/run.log
