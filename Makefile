@@ -6,10 +6,11 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: all check model bench early floorplan-check pictures signoff clean
 
-all: lane-gds lane-abstract top-gds top-b-gds
+all: lane-gds lane-abstract top-eco-gds top-b-eco-gds
 
 # CI
 # The test command: the bench on both levels, the layout of both levels as far
@@ -24,8 +25,8 @@ model:
 	python3 model/run_all.py
 
 # FUNCTION
-bench:
-	$(SIGNOFF) run signoff/asrc.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+bench: eco-source
+	$(SIGNOFF) run signoff/asrc_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 # EARLY CONSTRAINT CHECKS
 early: lane-place top-place
@@ -36,15 +37,17 @@ early: lane-place top-place
 # Every level from a clean checkout to GDS, the sign-off of each, the project's
 # own checks of what sign-off does not measure, and the hand-off views. Every
 # step runs even when an earlier one fails, and the target fails at the end.
-# SIGNOFF_FLAGS = --release applies the release bars.
+# SIGNOFF_FLAGS = --release applies the release bars. The tops of release 1.2
+# are release 1.1's with the metal-only change of eco/.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = lane-check top-check top-b-check top-final-check top-b-final-check lane-scan top-scan top-b-scan \
-  lane-spares top-spares top-b-spares reset-check slip-saturation tracker-saturation slot-booth flat-timing flat-timing-b \
-  clock-figures clock-figures-b compare-pins
+SIGNOFF_LEVELS = asrc_lane asrc_eco asrc_b_eco
+OWN_CHECKS = lane-check top-check top-b-check top-eco-final-check top-b-eco-final-check lane-scan top-eco-scan top-b-eco-scan \
+  lane-spares top-eco-spares top-b-eco-spares reset-check-eco slip-saturation tracker-saturation slot-booth bank-lock-lost \
+  flat-timing-eco flat-timing-b-eco clock-figures-eco clock-figures-b-eco compare-pins-eco top-eco-masks top-b-eco-masks
 
-signoff: lane-gds lane-abstract top-gds top-b-gds
+signoff: lane-gds lane-abstract top-eco-gds top-b-eco-gds
 	status=0; \
-	for level in asrc_lane asrc asrc_b; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -52,4 +55,5 @@ signoff: lane-gds lane-abstract top-gds top-b-gds
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/asrc_lane $(BUILD)/asrc $(BUILD)/asrc_b $(BUILD)/signoff $(BUILD)/views $(BUILD)/compare_pins
+	rm -rf $(BUILD)/asrc_lane $(BUILD)/asrc $(BUILD)/asrc_b $(BUILD)/asrc_eco $(BUILD)/asrc_b_eco $(BUILD)/eco $(BUILD)/signoff \
+	  $(BUILD)/views $(BUILD)/compare_pins

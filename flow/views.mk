@@ -75,8 +75,8 @@ cp -p $(BUILD)/signoff/$(2)/report.json $(1)/signoff_report.json
 echo "VIEWS $(2): $$(ls $(1) | grep -vc logs) files in $(1), sign-off verdict $$(grep -o '"verdict": *"[A-Z]*"' $(1)/signoff_report.json | head -1 | tr -dc A-Z)"
 endef
 
-.PHONY: views views-asrc_lane views-asrc views-asrc_b
-views: views-asrc_lane views-asrc views-asrc_b
+.PHONY: views views-asrc_lane views-asrc views-asrc_b views-asrc_eco views-asrc_b_eco
+views: views-asrc_lane views-asrc_eco views-asrc_b_eco
 
 views-asrc_lane:
 	rm -rf $(VIEWS_DIR)/asrc_lane

@@ -29,9 +29,12 @@ step() {
 }
 
 # FUNCTION
-step top-function signoff run signoff/asrc.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci/asrc
+# The top's function is release 1.2's: the frozen sources with eco/'s patches.
+step release-sources make eco-source
+step top-function signoff run signoff/asrc_eco.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci/asrc_eco
 step lane-function signoff run signoff/asrc_lane.toml --only lock,design,bench,coverage -j "$JOBS" --out build/signoff/ci/asrc_lane
-step reset-check make reset-check
+step reset-check make reset-check-eco
+step bank-lock-lost make bank-lock-lost
 step tracker-saturation make tracker-saturation
 step slip-saturation make slip-saturation
 step slot-booth make slot-booth
@@ -68,6 +71,28 @@ step top-b-spares make top-b-spares
 step top-b-keepout make top-b-final-check
 step top-b-pins make compare-pins
 step pins-selftest make compare-pins-selftest
+
+# RELEASE 1.2
+# The metal-only change on the base layouts of both revisions
+step top-eco-layout make top-eco-gds
+step top-eco-routed python3 scripts/check_flow.py asrc-eco build/asrc_eco/final.def build/asrc/reports/asap7/asrc/eco signoff/pending \
+  "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
+step top-eco-masks make top-eco-masks
+step top-eco-timing make top-eco-timing
+step top-eco-scan make top-eco-scan
+step top-eco-spares make top-eco-spares
+step top-eco-keepout make top-eco-final-check
+step top-eco-equivalence make top-eco-equiv
+step top-b-eco-layout make top-b-eco-gds
+step top-b-eco-routed python3 scripts/check_flow.py asrc-b-eco build/asrc_b_eco/final.def build/asrc_b/reports/asap7/asrc/eco signoff/pending \
+  "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
+step top-b-eco-masks make top-b-eco-masks
+step top-b-eco-timing make top-b-eco-timing
+step top-b-eco-scan make top-b-eco-scan
+step top-b-eco-spares make top-b-eco-spares
+step top-b-eco-keepout make top-b-eco-final-check
+step top-b-eco-equivalence make top-b-eco-equiv
+step top-eco-pins make compare-pins-eco
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -158,7 +158,18 @@ def main():
     parser.add_argument("--mix", required=True, help="the flow's spare settings (SPARE_MIX, SPARE_TIE)")
     parser.add_argument("--scan", required=True, help="the level's scan chain record")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="the edits of a metal-only change, whose spares may leave their tie net")
     args = parser.parse_args()
+
+    # Pins that a metal-only change moved off the tie nets
+    changed = {}
+    if args.used:
+        text = read_text(args.used)
+        changed = {(instance, pin): net for instance, pin, net in
+                   re.findall(r"\[list \{([^}]*)\} (\w+) \{([^}]*)\}\]", text)}
+        if not changed:
+            fail([f"{args.used}: no connection read"])
+    used = {instance for instance, _ in changed}
 
     mix = read_mix(args.mix)
     record = read_record(args.record)
@@ -221,6 +232,10 @@ def main():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
                 net_name = pin_nets.get((name, pin))
+                if (name, pin) in changed:
+                    if net_name != changed[(name, pin)]:
+                        errors.append(f"{name}/{pin}: on {net_name}, not on {changed[(name, pin)]} as the change has it")
+                    continue
                 if kind == "tie" or info["direction"] == "OUTPUT":
                     if kind != "tie" and net_name is not None and len(nets[net_name]["pins"]) > 1:
                         errors.append(f"{name}/{pin}: output drives net {net_name}")
@@ -233,7 +248,7 @@ def main():
                     errors.append(f"{name}/{pin}: on clock net {net_name}")
             if name in scan_flops:
                 errors.append(f"{name}: on a scan chain")
-            if REGISTER.match(master):
+            if REGISTER.match(master) and name not in used:
                 flops.append(centre(components, masters, name))
         if tie_net is not None:
             strangers = [f"{i}/{p}" for i, p in nets[tie_net]["pins"] if i not in spare_names]
@@ -256,7 +271,10 @@ def main():
             furthest = (nearest, name)
     if registers == 0:
         errors.append("no register in the layout")
-    if furthest[0] > record["reach"]:
+    unknown = sorted(instance for instance in used if instance not in components)
+    if unknown:
+        errors.append(f"the change names cells that are not in the layout: {', '.join(unknown[:3])}")
+    if furthest[0] > record["reach"] and not used:
         errors.append(f"register {furthest[1]} is {furthest[0]:.1f} um from a spare flip-flop, over {record['reach']:.1f} um")
     if errors:
         fail(errors)
@@ -267,6 +285,13 @@ def main():
         groups = sum(1 for group in record["groups"].values() if group["region"] == region)
         print(f"{region:<12}{groups:>6}  " + "  ".join(f"{counts[region][kind]:>{len(kind.split('_')[0])}}" for kind in kinds))
     cells = sum(sum(counter.values()) for counter in counts.values())
+    if used:
+        taken = Counter(components[name][0] for name in used if name in spare_names)
+        print("Taken by the change: " + ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(taken.items())))
+        print(f"PASS {len(record['groups'])} spare groups, {cells} cells, {len(used & spare_names)} wired as the change has "
+              f"them, every other input tied, no other output loaded, clock net or scan chain; {registers} registers, "
+              f"furthest {furthest[0]:.1f} um from a free spare flip-flop ({furthest[1]}), placed for {record['reach']:.1f} um")
+        return
     print(f"PASS {len(record['groups'])} spare groups, {cells} cells, every input tied, no output loaded, none on a clock "
           f"net or scan chain; {registers} registers, furthest {furthest[0]:.1f} um from a spare flip-flop "
           f"({furthest[1]}), limit {record['reach']:.1f} um")

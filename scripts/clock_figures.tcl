@@ -267,11 +267,12 @@ foreach clock $clock_names {
 
 # A register that no clock edge reaches would drop out of the figures unseen,
 # so every register and register-file clock pin must be among the sinks above.
-# Spare flip-flops, whose clock pins are tied low, are the only exception.
+# Spare flip-flops whose clock pins are still tied low are the only exception.
 set unclocked {}
 set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[regexp {(^|/)spare_[0-9]+_flop[0-9]+/CLK$} [get_full_name $pin]]} {
+  if {[regexp {(^|/)spare_[0-9]+_flop[0-9]+/CLK$} [get_full_name $pin]]
+      && [regexp {(^|/)spare_[0-9]+_low$} [get_full_name [get_nets -of_objects $pin]]]} {
     incr spares
     continue
   }

@@ -149,12 +149,14 @@ foreach path $lanes {
 # UNTIMED ENDPOINTS
 # A register that no active clock edge reaches drops out of the slack figures
 # without a warning, as every register behind a clock gate did in shift mode.
-# Only the spare flip-flops, whose clock pins are tied low, may be unclocked.
+# Only the spare flip-flops whose clock pins are still on their group's tie
+# cell may be unclocked; a spare that a change wired in is timed.
 with_output_to_variable untimed {check_setup -verbose -no_clock -unconstrained_endpoints}
 set spares 0
 set left {}
 foreach line [split [string trim $untimed] \n] {
-  if {[regexp {^\s+(\S+/)?spare_[0-9]+_flop[0-9]+/CLK$} $line]} {
+  if {[regexp {^\s+((\S+/)?spare_[0-9]+_flop[0-9]+/CLK)$} $line -> pin]
+      && [regexp {(^|/)spare_[0-9]+_low$} [get_full_name [get_nets -of_objects [get_pins $pin]]]]} {
     incr spares
   } elseif {[regexp {^\s+\S} $line]} {
     lappend left [string trim $line]
