@@ -252,6 +252,81 @@ slot-booth:
 	tail -2 $(SLOT_BOOTH_DIR)/run.log
 	grep -qx "SLOT BOOTH PASS" $(SLOT_BOOTH_DIR)/run.log
 
+# AXI BACK-PRESSURE
+# The AXI4-Lite slave alone under random bready and rready back-pressure, with
+# a model of the request link and the bank answering after 1 to 12 edges.
+AXI_BACKPRESSURE_DIR = $(BUILD)/axi_backpressure
+AXI_BACKPRESSURE_RTL ?= $(ROOT)/rtl/asrc_reset_sync.sv $(ROOT)/rtl/asrc_clock_gate.sv $(ROOT)/rtl/asrc_axi_slave.sv
+AXI_BACKPRESSURE_FILES = $(AXI_BACKPRESSURE_RTL) $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_axi_slave_tb.sv
+
+.PHONY: axi-backpressure
+axi-backpressure:
+	mkdir -p $(AXI_BACKPRESSURE_DIR)
+	cd $(AXI_BACKPRESSURE_DIR) && $(SIM) --threads 1 --timescale 1ns/1ps $(AXI_BACKPRESSURE_FILES) --top asrc_axi_slave_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -3 $(AXI_BACKPRESSURE_DIR)/run.log
+	grep -qx "AXI BACKPRESSURE PASS" $(AXI_BACKPRESSURE_DIR)/run.log
+
+# BANK CM_CTRL
+# The register bank alone, with its request inputs held between requests as
+# the link holds them, against the rule that only a write changes CM_CTRL.
+BANK_CM_CTRL_DIR = $(BUILD)/bank_cm_ctrl
+BANK_CM_CTRL_RTL ?= $(ROOT)/rtl/asrc_reset_sync.sv $(ROOT)/rtl/asrc_clock_gate.sv $(ROOT)/rtl/asrc_register_bank.sv
+BANK_CM_CTRL_FILES = $(BANK_CM_CTRL_RTL) $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_register_bank_cm_ctrl_tb.sv
+
+.PHONY: bank-cm-ctrl
+bank-cm-ctrl:
+	mkdir -p $(BANK_CM_CTRL_DIR)
+	cd $(BANK_CM_CTRL_DIR) && $(SIM) --threads 1 --timescale 1ns/1ps $(BANK_CM_CTRL_FILES) --top asrc_register_bank_cm_ctrl_tb \
+	  --seed 1 > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(BANK_CM_CTRL_DIR)/run.log
+	grep -qx "BANK CM CTRL PASS" $(BANK_CM_CTRL_DIR)/run.log
+
+# LANE SETTINGS
+# The lane's settings unit alone: every single bit of the settings word and of
+# cm_corr changed alone, in both directions, must reach the outputs.
+LANE_SETTINGS_DIR = $(BUILD)/lane_settings
+LANE_SETTINGS_RTL ?= $(ROOT)/rtl/asrc_clock_gate.sv $(ROOT)/rtl/asrc_lane_settings.sv
+LANE_SETTINGS_FILES = $(LANE_SETTINGS_RTL) $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_lane_settings_tb.sv
+
+.PHONY: lane-settings
+lane-settings:
+	mkdir -p $(LANE_SETTINGS_DIR)
+	cd $(LANE_SETTINGS_DIR) && $(SIM) --threads 1 --timescale 1ns/1ps $(LANE_SETTINGS_FILES) --top asrc_lane_settings_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(LANE_SETTINGS_DIR)/run.log
+	grep -qx "LANE SETTINGS PASS" $(LANE_SETTINGS_DIR)/run.log
+
+# RESET SYNCHRONIZER
+# One reset synchronizer alone: asynchronous assertion at any point of the
+# period, release on the second edge, short pulses and test_mode.
+RESET_SYNC_DIR = $(BUILD)/reset_sync
+RESET_SYNC_RTL ?= $(ROOT)/rtl/asrc_reset_sync.sv
+RESET_SYNC_FILES = $(RESET_SYNC_RTL) $(ROOT)/tests/cases/asrc_reset_sync_tb.sv
+
+.PHONY: reset-sync
+reset-sync:
+	mkdir -p $(RESET_SYNC_DIR)
+	cd $(RESET_SYNC_DIR) && $(SIM) --threads 1 --timescale 1ns/1ps $(RESET_SYNC_FILES) --top asrc_reset_sync_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(RESET_SYNC_DIR)/run.log
+	grep -qx "RESET SYNC PASS" $(RESET_SYNC_DIR)/run.log
+
+# LOOP RATIO
+# The lane's loop alone: R, its copies and S against the clamped sum after
+# every edge, with every bit of the sum taking both values.
+LOOP_RATIO_DIR = $(BUILD)/loop_ratio
+LOOP_RATIO_RTL ?= $(ROOT)/rtl/asrc_sync.sv $(ROOT)/rtl/asrc_clock_gate.sv $(ROOT)/rtl/asrc_lane_loop.sv
+LOOP_RATIO_FILES = $(LOOP_RATIO_RTL) $(ROOT)/tb/models/asrc_kit_cells.sv $(ROOT)/tests/cases/asrc_lane_loop_tb.sv
+
+.PHONY: loop-ratio
+loop-ratio:
+	mkdir -p $(LOOP_RATIO_DIR)
+	cd $(LOOP_RATIO_DIR) && $(SIM) --threads 1 --timescale 1ns/1ps $(LOOP_RATIO_FILES) --top asrc_lane_loop_tb --seed 1 \
+	  > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -2 $(LOOP_RATIO_DIR)/run.log
+	grep -qx "LOOP RATIO PASS" $(LOOP_RATIO_DIR)/run.log
+
 # BANK LOCK LOSS
 # The register bank of release 1.2 alone, with its request link and status
 # inputs driven edge by edge, against the lock_lost rules. The test and the
