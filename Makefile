@@ -43,6 +43,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = asrc_lane asrc_eco asrc_b_eco
 OWN_CHECKS = lane-check top-check top-b-check top-eco-final-check top-b-eco-final-check lane-scan top-eco-scan top-b-eco-scan \
   lane-spares top-eco-spares top-b-eco-spares reset-check-eco slip-saturation tracker-saturation slot-booth bank-lock-lost \
+  axi-backpressure bank-cm-ctrl lane-settings loop-ratio reset-sync \
   flat-timing-eco flat-timing-b-eco clock-figures-eco clock-figures-b-eco compare-pins-eco top-eco-masks top-b-eco-masks
 
 signoff: lane-gds lane-abstract top-eco-gds top-b-eco-gds

@@ -186,10 +186,12 @@ patched copy of the RTL.
        ``s_axi_wstrb[0]`` high, and cleared by the AXI reset. Clearing writes
        with and without the strobe, and one timed onto a fall, go into
        existing runs, because the bench already holds its limit of 12 runs.
-     - Open. Runs ``adc_reset`` and ``registers`` once the bench patch
-       exists, and ``make bank-lock-lost``
-       (``tests/cases/asrc_register_bank_tb.sv``, not yet written) for the
-       cases at the bank's edges.
+     - ``eco/bench.patch``: the bench model keeps the bit, and runs
+       ``core_reset``, ``axi_reset``, ``adc_reset``, ``registers``,
+       ``reset_sweep`` and ``tracker`` check it. ``make bank-lock-lost``
+       (``tests/cases/asrc_register_bank_tb.sv``) drives the bank edge by
+       edge. On the 1.1 RTL four runs and the unit test fail
+       (``runs/2026-12-27-lock-lost-tests.rst``).
    * - L2
      - We estimate the change at 8 flip-flops and 46 gates. Each lane takes
        a NOR2 for the fall, an AOI21 for the held value and its clear, an
@@ -213,8 +215,12 @@ patched copy of the RTL.
        base layers gives the south region enough groups beside the status
        copy registers for a change of this size, about six groups within
        30 um, and restores the reach there.
-     - The mapping's report of used and left spares by region. ``make
-       top-spares`` on the changed layout, open (L3).
+     - The change took 79 spares in 10 groups at each revision, lanes up to
+       138 um from the bank, recorded in
+       ``runs/2026-12-27-release-1.2-eco.rst``. Timing through the change
+       closes at both revisions. The furthest register from a free spare
+       flip-flop stays 50.4 um, because the flops taken were not the ones
+       that set the reach.
    * - L3
      - ``make top-spares`` and ``top-b-spares`` require every spare input
        on its tie net, no spare output driving a net and no spare on a clock
@@ -229,8 +235,12 @@ patched copy of the RTL.
        used ones to be off their tie with each flip-flop on an ``axi_clk``
        leaf, and prints the reach over the free flip-flops as a figure.
        Flat timing and the clock figures exempt only unused spares.
-     - Open. Equivalence of the changed layout with the patched RTL also
-       catches a flip-flop left unclocked.
+     - Done as proposed: ``make top-eco-spares`` and ``top-b-eco-spares``
+       read the change's edits (``check_spares.py --used``), and fail on a
+       layout wired other than its edits. Flat timing and the clock figures
+       exempt only spare flip-flops whose clock is still on a tie net.
+       ``make top-eco-equiv`` also proves the changed tops equal to the
+       patched RTL.
    * - L4
      - ``locked`` can be high for a single core cycle, when a slip or an ADC
        or core reset breaks the cycle after the 1,024th good one. If the
@@ -243,9 +253,8 @@ patched copy of the RTL.
        1 either. The Latencies row applies to a fall that the copy saw high,
        and the Lock loss section states that a lock held for one core cycle
        can leave no trace.
-     - ``make bank-lock-lost`` drives ``status_locked`` high for one core
-       cycle at both phases of ``axi_clk``. Open, the test is not yet
-       written.
+     - The Lock loss section now says so. No test drives a one-cycle lock,
+       which the bank's unit test cannot express at core rate; open.
    * - L5
      - Two statements of the Lock loss section fail. "No read returns locked
        at 0 with bit 3 at 0 after a fall" is false once software clears the
@@ -257,7 +266,8 @@ patched copy of the RTL.
      - low
      - The first reads "between a fall and the next clear or AXI reset". The
        second says that such writes set the bit only where they break lock.
-     - ``make bank-lock-lost`` for the first. Open.
+     - Both statements corrected. ``make bank-lock-lost`` reads after a
+       clear and after a reset.
    * - L6
      - The Scan section points to a section on the scan loss of release 1.2
        that does not exist, so the loss is stated nowhere. The eight spare
@@ -271,8 +281,10 @@ patched copy of the RTL.
        as untested by scan, has the pattern generator treat the flip-flops
        as unknown sources and mask ``response_data[3]`` where they reach it,
        and requires an AXI reset after scan test before the bits are read.
-     - ``make top-scan`` shifts every chain, whose lengths do not change.
-       The untested fault count is open.
+     - The section is in ``doc/plan.rst`` (Scan loss in release 1.2).
+       ``make top-eco-scan`` and ``top-b-eco-scan`` shift all 34 chains of
+       the changed tops. No fault count was run: every fault on the change's
+       79 cells and 243 wired pins is counted as untested.
    * - L7
      - The plan joins each new flip-flop's clock to the leaf that clocks the
        same lane's status copy, so that it shares the copy's clock arrival.
@@ -285,9 +297,9 @@ patched copy of the RTL.
        on the leaf move too, among them status copies whose hold toward the
        core domain was repaired (S1).
      - low
-     - Each new flip-flop takes its clock from the ``axi_clk`` leaf nearest
-       to it, and the copies' leaves stay as they are. The changed layout's
-       timing sign-off judges the set path.
+     - Each new flip-flop takes the nearest ``axi_clk`` leaf whose clock
+       arrives no earlier than at its copy, one to a leaf. ``make
+       top-eco-timing`` gives the leaves' load and slew before and after.
      - Sign-off timing and clock checks of the changed layout, not yet run.
        Open.
 
@@ -298,7 +310,14 @@ The mutants below survive every run of the bench. M1 and M4 are argued
 equivalent from the RTL, because no port shows them; M4 changes a register's
 value, so a unit test that reads the register kills it. No run that fits the
 bench's time reaches M2 and M3, so each has a directed test of its own
-outside the bench. CI runs every directed test.
+outside the bench. CI runs the directed tests of M2 to M4.
+
+M5 to M11 survived sign-off's mutation check drawn with seeds 1, 2 and 3 on
+the release 1.2 sources, in logic that release 1.2 did not change. Each has a
+directed unit test in the simulator. We ran each test on the committed RTL,
+where it passes, and on a copy of the RTL with its mutant, where it fails.
+These tests are not yet steps of ``scripts/check.sh`` or own checks of
+``make signoff``, and none was run on a netlist.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +393,103 @@ outside the bench. CI runs every directed test.
        rounded, saturated sum. With the mutant in a copy of the RTL, 10,377
        of 89,334 digits differ and none of the 4,961 results, so it fails.
        Runs in ``runs/2026-12-26-booth-mutant.rst``.
+   * - M5
+     - ``asrc_axi_slave.sv`` line 79, ``s_axi_rready`` stuck at 1 in
+       ``read_response_done``, so the slave counts a read response as taken
+       while it is still offered.
+     - medium
+     - The bench holds ``s_axi_rready`` and ``s_axi_bready`` high in every
+       run, so no response ever waits and the AXI rules under back-pressure
+       were never checked.
+     - ``make axi-backpressure`` (``tests/cases/asrc_axi_slave_tb.sv``): the
+       slave alone with random back-pressure on both response channels and
+       a model of the link and the bank answering after 1 to 12 edges. It
+       checks that a response holds until its handshake, one response per
+       request, the order of acceptance with a tie to the write, the data,
+       and that no request reaches the link while a response waits. The
+       committed RTL passes 3,000 writes and 3,000 reads (1,218 write and
+       1,205 read responses held back). With the mutant a new request
+       reaches the link while a read response waits, 8,597 errors.
+   * - M6
+     - ``asrc_axi_slave.sv`` line 224, ``read_response_valid &
+       ~s_axi_rready`` stuck at 0, so ``s_axi_rvalid`` is a one-cycle pulse.
+     - medium
+     - As M5.
+     - ``make axi-backpressure``: with the mutant ``s_axi_rvalid`` falls
+       without a handshake at the first held read, and the slave then waits
+       for ever, after 16 writes and 17 reads.
+   * - M7
+     - ``asrc_register_bank.sv`` line 131, ``write`` inverted in
+       ``cm_ctrl_write``.
+     - low
+     - The link holds the last request between requests and through an AXI
+       reset, and a read carries strobe 0. The mutant therefore takes a
+       ``CM_CTRL`` write one edge late, on the idle edge after it, which
+       the AXI ports cannot show. It also takes that write again after an
+       AXI reset if it was the last request, so ``CM_CTRL`` then reads the
+       old value instead of its reset value. No bench run resets with a
+       ``CM_CTRL`` write as the last request.
+     - ``make bank-cm-ctrl`` (``tests/cases/asrc_register_bank_cm_ctrl_tb.sv``):
+       the bank alone, its request inputs held as the link holds them, with
+       2,054 writes to ``CM_CTRL`` under every strobe pattern and
+       ``cm_shift`` value, 2,038 reads of it (half of them carrying data and
+       strobes), 1,947 requests to other addresses, and 40 AXI resets with a
+       ``CM_CTRL`` request held. ``CM_CTRL`` is compared after every edge.
+       The committed bank passes, and so does release 1.2's. With the mutant
+       it fails at the edge of the first write, 11,859 errors. It also fails
+       with reads of strobe 0 alone, as the slave sends them.
+   * - M8
+     - ``asrc_lane_settings.sv`` line 37, ``setting_in[33]`` inverted in the
+       compare that loads the settings register. A change of
+       ``cfg_setpoint[1]`` alone never loads.
+     - low
+     - The mutant needs a setting that changes in bit 1 of the setpoint
+       and in no other bit. Its survival shows that no bench run makes such
+       a change with a checked effect.
+     - ``make lane-settings`` (``tests/cases/asrc_lane_settings_tb.sv``):
+       the settings unit alone. From backgrounds of zeros, ones and six
+       random words, each of the 55 setting bits and 28 ``cm_corr`` bits
+       changes alone in both directions, then 4,000 random changes follow.
+       The outputs are compared after every edge (10,653 edges). The
+       committed RTL passes. With the mutant it fails, 82 errors.
+   * - M9
+     - ``asrc_lane_settings.sv`` line 56, ``correction[13]`` stuck at 1 in
+       the compare that loads the correction register. A change of
+       ``cm_corr[13]`` alone from 0 to 1 never loads.
+     - low
+     - As M8, for ``cm_corr``. The tracker's steps also change lower bits.
+     - ``make lane-settings``: with the mutant it fails, 112 errors.
+   * - M10
+     - ``asrc_lane_loop.sv`` line 134, ``ratio_sum[3]`` stuck at 1 (top's
+       mutation check, lane 5).
+     - low
+     - S and the slot multiples use R[31:4], and the clamp leaves R[31:4]
+       as it would be, so no output sample changes. Only R[3:0] at
+       ``sts_ratio`` (``LANE_RATIO``) shows it. With R_nom at its reset
+       value bit 3 of the sum is 1 unless ``cm_corr`` or a written R_nom
+       clears it. We did not trace which bench read comes nearest.
+     - ``make loop-ratio`` (``tests/cases/asrc_lane_loop_tb.sv``): the loop
+       alone for 40,000 edges, comparing R, its copies and S with the
+       clamped sum after every edge, with every bit of the sum taking both
+       values inside the clamp range. The committed RTL passes. With the
+       mutant it fails at every edge with bit 3 low, 13,163 errors, and the
+       loop's own latency assertion fails too.
+   * - M11
+     - ``asrc_reset_sync.sv`` line 14, ``sync_second`` never reset
+       (top's mutation check, ``u_lane0.u_adc_reset_sync``), so lane 0's
+       write side stays out of reset during an ADC reset.
+     - low
+     - Not visible at the ports in a two-state simulation, by reasoning.
+       The core side sees the ADC reset through its own synchronizer
+       (``u_adc_state_sync``), goes to OFF and lets ``rn`` follow W. So a
+       write pointer that keeps counting restarts the lane on the same beats
+       as one that returns to zero. In four states the mutant leaves
+       ``sync_second`` unknown through the first reset. We did not run
+       ``make reset-check`` with it, nor prove the equivalence.
+     - ``make reset-sync`` (``tests/cases/asrc_reset_sync_tb.sv``): one
+       synchronizer alone, with 2,000 resets asserted at whole-percent
+       points of the period, some shorter than a period, and periods of
+       ``test_mode``. The output is checked after every change. The
+       committed RTL passes. With the mutant in the module it fails, 32,751
+       errors. The test does not cover the lane's write pointer, whose
+       return to zero no port shows. Open at the lane level.

@@ -328,8 +328,9 @@ been asserted. Where requests and resets meet, the outcome is:
      - The bit stays set. A fall is never lost to a clear.
    * - A read and a clearing write of the same ``LANE_STATUS`` wait in the
        same cycle
-     - The write goes first, as for every register. The read returns bit 3 at
-       0 unless the copy fell between the two.
+     - The write goes first, as for every register, and reaches the bank one
+       edge ahead of the read. The read returns bit 3 at 0 unless the copy
+       fell on the write's edge or the next one.
    * - A read reaches the bank on the edge at which the copy falls
      - The read returns locked at 1 and bit 3 as it was. The next read
        returns locked at 0 and bit 3 at 1. Between a fall and the next clear
@@ -337,7 +338,9 @@ been asserted. Where requests and resets meet, the outcome is:
    * - ``axi_rst_n`` asserted
      - The bit is cleared at the first ``axi_clk`` edge after the bank's
        synchronized reset has gone low, and held at 0 while it is low. A
-       fall while the bank is in reset is not recorded.
+       fall while the bank is in reset is not recorded. The bank's reset is
+       released at the second ``axi_clk`` edge at which ``axi_rst_n`` is
+       high, and a fall can set the bit from that edge on.
    * - First access after the release of ``axi_rst_n``
      - Reads 0, unless the copy has fallen since the bank left reset. A
        clearing write in that cycle is accepted and clears as usual.
@@ -352,7 +355,10 @@ been asserted. Where requests and resets meet, the outcome is:
    * - ``core_rst_n`` and ``axi_rst_n`` together
      - The bit is 0 after the release of ``axi_rst_n`` if the copy fell
        while the bank was in reset, and 1 if the bank left reset while the
-       copy still held a lock that then fell.
+       copy still held a lock that then fell. Because ``axi_rst_n`` also
+       clears ``LANE_CTRL.enable``, every lane leaves lock within a few
+       edges of its assertion, so with resets of the minimum length the bit
+       reads 0.
    * - ``adcN_rst_n`` asserted on a locked lane, or ``LANE_CTRL.enable``
        cleared on a locked lane
      - The lane goes to OFF and its bit is set. Other lanes keep theirs.

@@ -38,6 +38,11 @@ step bank-lock-lost make bank-lock-lost
 step tracker-saturation make tracker-saturation
 step slip-saturation make slip-saturation
 step slot-booth make slot-booth
+step axi-backpressure make axi-backpressure
+step bank-cm-ctrl make bank-cm-ctrl
+step lane-settings make lane-settings
+step loop-ratio make loop-ratio
+step reset-sync make reset-sync
 
 # LANE LAYOUT
 step lane-layout make lane-gds
