@@ -35,7 +35,7 @@ $(ECO_PATCH_FLAT): $(ECO_PATCH)
 	TMPDIR=/tmp yosys -q -l $(BUILD)/eco/lock_lost_flat.log -p "$(foreach library,$(notdir $(ECO_PATCH_LIBS:.gz=)),read_liberty -lib $(BUILD)/eco/libs/$(library);) \
 	  read_slang $(ECO_PATCH); hierarchy -top lock_lost_patch; flatten; write_verilog -noattr $@"
 
-# level name, base work folder, base results folder, output folder, base GDS hash, flow command
+# level name, base work folder, base results folder, output folder, base GDS hash, flow command, mapping options
 define ECO_RULES
 .PHONY: $(1)-eco-base $(1)-eco-map $(1)-eco-route $(1)-eco-gds
 $(1)-eco-base: $(4)/base.ok
@@ -59,7 +59,7 @@ $(4)/status_slack.txt: $(4)/base.ok $(ECO_DIR)/status_slack.tcl
 # wired netlist against the new RTL's next values
 $(4)/eco_edits.tcl: $(4)/base.ok $(4)/status_slack.txt $(ECO_PATCH_FLAT) $(ECO_DIR)/map_spares.py $(2)/final.def $(TOP_NETLIST)
 	python3 $(ECO_DIR)/map_spares.py --def $(2)/final.def --spares $(3)/spares.txt --synth $(TOP_NETLIST) \
-	  --lane-slack $(4)/status_slack.txt \
+	  --lane-slack $(4)/status_slack.txt $(7) \
 	  --patch $(ECO_PATCH_FLAT) --liberty $(ASAP7_LIB_DIR) --tcl $$@.tmp --record $(4)/eco_record.txt > $(4)/eco_map.log 2>&1 \
 	  || { tail -5 $(4)/eco_map.log; exit 1; }
 	tail -2 $(4)/eco_map.log
@@ -89,7 +89,13 @@ endef
 TOP_ECO = $(BUILD)/asrc_eco
 TOP_B_ECO = $(BUILD)/asrc_b_eco
 $(eval $(call ECO_RULES,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_ECO),$(BASE_GDS_SHA256_A),$(TOP_FLOW)))
-$(eval $(call ECO_RULES,top-b,$(TOP_B_WORK),$(TOP_B_RESULTS),$(TOP_B_ECO),$(BASE_GDS_SHA256_B),$(TOP_B_FLOW)))
+# At revision B a NOR2 that stood in for a pair's reset inverter drove the
+# pair at 0.43 ns of slew at the slow corner, over the 0.32 ns limit, and the
+# read gate's NOR2 sat 115 um from the gate that it drives (0.35 ns), beside a
+# NOR2 standing in for the read path's reset inverter. There these inverters
+# take real inverters.
+ECO_MAP_B = --no-stand-in 'g_tap\[[0-9]\]\.u_reset' 'u_reset_read'
+$(eval $(call ECO_RULES,top-b,$(TOP_B_WORK),$(TOP_B_RESULTS),$(TOP_B_ECO),$(BASE_GDS_SHA256_B),$(TOP_B_FLOW),$(ECO_MAP_B)))
 
 # CHECKS OF THE CHANGED LAYOUTS
 # The same own checks as the base layouts get, on the changed ones, and the
@@ -132,11 +138,11 @@ top-b-eco-scan: $(TOP_B_ECO)/final.def $(LANE_WORK)/final.def
 # to a base layer, a placed cell or a cell's own layout.
 top-eco-masks:
 	$(PYTHON_EXE) $(ROOT)/scripts/gds_diff.py $(TOP_WORK)/final.gds $(TOP_ECO)/final.gds --layers $(LAYER_PROPERTIES) --top asrc \
-	  | tee $(TOP_ECO)/masks.txt
+	  --boxes $(TOP_ECO)/changed_boxes.txt > $(TOP_ECO)/masks.txt; status=$$?; cat $(TOP_ECO)/masks.txt; exit $$status
 
 top-b-eco-masks:
 	$(PYTHON_EXE) $(ROOT)/scripts/gds_diff.py $(TOP_B_WORK)/final.gds $(TOP_B_ECO)/final.gds --layers $(LAYER_PROPERTIES) --top asrc \
-	  | tee $(TOP_B_ECO)/masks.txt
+	  --boxes $(TOP_B_ECO)/changed_boxes.txt > $(TOP_B_ECO)/masks.txt; status=$$?; cat $(TOP_B_ECO)/masks.txt; exit $$status
 
 compare-pins-eco:
 	python3 $(ROOT)/scripts/compare_pins.py $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def --strip $(NORTH_STRIP)
@@ -162,7 +168,7 @@ $(1): $(3)/final.def
 	    || { tail -20 $(3)/timing_$$$$variant.log; exit 1; }; \
 	  grep -h "ECO TIMING" $(3)/timing_$$$$variant.log; \
 	done
-	python3 $(ECO_DIR)/timing_table.py $(3) | tee $(3)/timing.txt
+	python3 $(ECO_DIR)/timing_table.py $(3) > $(3)/timing.txt; status=$$$$?; cat $(3)/timing.txt; exit $$$$status
 endef
 $(eval $(call ECO_TIMING_RULE,top-eco-timing,$(TOP_WORK),$(TOP_ECO),$(TOP_FLOW)))
 $(eval $(call ECO_TIMING_RULE,top-b-eco-timing,$(TOP_B_WORK),$(TOP_B_ECO),$(TOP_B_FLOW)))

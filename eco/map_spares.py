@@ -236,7 +236,7 @@ def def_name(prefix, name):
     return prefix + name.replace('[', '\\[').replace(']', '\\]')
 
 
-def resolve_signals(synth_path, module, prefix, layout, cells, width, seed):
+def resolve_signals(synth_path, module, prefix, layout, cells, width, seed, home):
     """Layout nets for every signal of the change, with how each was found."""
     components, nets = read_module(synth_path, module)
     synthesized = Netlist(components, nets, cells)
@@ -275,7 +275,15 @@ def resolve_signals(synth_path, module, prefix, layout, cells, width, seed):
         candidates = sorted(by_value.get(value, []))
         if not candidates:
             sys.exit(f'ECO MAP FAIL: no net of the bank computes {signal}')
-        net = candidates[0]
+        # Of the nets that compute it, the one driven nearest to the change
+        def driver_distance(candidate):
+            instance, pin = synthesized.driver[candidate]
+            name = def_name(prefix, instance)
+            if name not in layout.components or layout.location(name) is None:
+                return math.inf
+            return distance(layout.location(name), home)
+
+        net = min(candidates, key=lambda candidate: (driver_distance(candidate), candidate))
         instance, pin = synthesized.driver[net]
         signals[signal] = (layout_net(instance, pin, signal), f'function, {module} net {net}')
 
@@ -356,7 +364,7 @@ STAND_INS = {
 }
 
 
-def assign(patch, signals, layout, free, groups, home, lane_slacks, rounds=4, home_weight=2.0):
+def assign(patch, signals, layout, free, groups, home, lane_slacks, no_stand_in=(), rounds=4, home_weight=2.0):
     """Each lane's cells take one group, the nearest that holds them all. The
     other cells take the nearest free spare of their kind, or of a kind that
     can stand in, to the drivers of the bank signals that they read, to the
@@ -395,7 +403,7 @@ def assign(patch, signals, layout, free, groups, home, lane_slacks, rounds=4, ho
 
     clusters = defaultdict(list)
     for instance in instances:
-        match = re.match(r'^(g_lane\[\d+\])\.', instance)
+        match = re.match(r'^(g_pair\[\d+\])\.', instance)
         if match:
             clusters[match.group(1)].append(instance)
     shared = [instance for instance in instances if not any(instance in members for members in clusters.values())]
@@ -405,49 +413,12 @@ def assign(patch, signals, layout, free, groups, home, lane_slacks, rounds=4, ho
         group_place[group].append(spare_place[name])
     group_place = {group: centroid(points) for group, points in group_place.items()}
 
-    # Shared cells: the read mux, its selects and the clear decode. They stay
-    # in the fewest groups nearest to home that hold them all, so that the
-    # late request signals cross short wires.
-    def place_shared(allowed):
-        trial = {}
-        trial_pins = {}
-        taken = set()
-        for round_index in range(rounds):
-            order = sorted(shared, key=lambda i: (-len(fixed_anchor[i]), i)) if round_index == 0 else shared
-            for instance in order:
-                master = patch.master(instance)
-                taken.discard(trial.pop(instance, None))
-                kinds = [(master, None)] + STAND_INS.get(master, [])
-                options = [(spare, pins or {pin: pin for pin in patch.pins[instance]})
-                           for kind, pins in kinds for spare in pool.get(kind, [])
-                           if spare_group[spare] in allowed and spare not in taken]
-                if not options:
-                    return None, None
-                points = list(fixed_anchor[instance]) + [spare_place[trial[n]] for n in neighbours[instance] if n in trial]
-                x = (sum(p[0] for p in points) + home_weight * home[0]) / (len(points) + home_weight)
-                y = (sum(p[1] for p in points) + home_weight * home[1]) / (len(points) + home_weight)
-                spare, pins = min(options, key=lambda option: (distance(spare_place[option[0]], (x, y)), option[0]))
-                taken.add(spare)
-                trial[instance] = spare
-                trial_pins[instance] = pins
-        return trial, trial_pins
-
-    by_home = sorted(group_place, key=lambda g: (distance(group_place[g], home), g))
-    for count in range(1, len(by_home) + 1):
-        trial, trial_pins = place_shared(set(by_home[:count]))
-        if trial is not None:
-            break
-    else:
-        sys.exit('ECO MAP FAIL: the spares cannot hold the shared cells of the change')
-    for instance, spare in trial.items():
-        pool[layout.master(spare)].remove(spare)
-        chosen[instance] = spare
-        pin_map[instance] = trial_pins[instance]
-
-    # Then each lane in the nearest group that still holds all its cells,
-    # the lane with the least setup slack at its status copy first.
+    # Each pair of lanes first, in the nearest group that holds all its
+    # cells, the pair with the least setup slack at a status copy first, so
+    # that the bank's own nets, which the lanes read, stay short.
     def lane_slack(cluster):
-        return lane_slacks[int(re.search(r'\d+', cluster).group())]
+        pair = int(re.search(r'\d+', cluster).group())
+        return min(lane_slacks[2 * pair], lane_slacks[2 * pair + 1])
 
     for cluster in sorted(clusters, key=lambda c: (lane_slack(c), c)):
         members = clusters[cluster]
@@ -469,6 +440,60 @@ def assign(patch, signals, layout, free, groups, home, lane_slacks, rounds=4, ho
             chosen[instance] = spare
             pin_map[instance] = {pin: pin for pin in patch.pins[instance]}
 
+    # Then the shared cells: the read mux, its selects, the clear decode and
+    # the buffers. They take the fewest of the remaining groups nearest to
+    # home that hold them all, so that the late request signals cross short
+    # wires.
+    bank_fed = set()
+    for instance in shared:
+        inputs = [net for pin, net in patch.pins[instance].items() if pin in layout.cells[patch.master(instance)][0]]
+        if inputs and fixed_anchor[instance] and 'reset_n' in inputs and all(net in signals for net in inputs):
+            bank_fed.add(instance)
+
+    def place_shared(allowed):
+        trial = {}
+        trial_pins = {}
+        taken = set()
+        for round_index in range(rounds):
+            order = sorted(shared, key=lambda i: (-len(fixed_anchor[i]), i)) if round_index == 0 else shared
+            for instance in order:
+                master = patch.master(instance)
+                taken.discard(trial.pop(instance, None))
+                kinds = [(master, None)]
+                if not any(re.fullmatch(pattern, instance) for pattern in no_stand_in):
+                    kinds += STAND_INS.get(master, [])
+                options = [(spare, pins or {pin: pin for pin in patch.pins[instance]})
+                           for kind, pins in kinds for spare in pool.get(kind, [])
+                           if spare_group[spare] in allowed and spare not in taken]
+                if not options:
+                    return None, None
+                # A cell that reads the bank's reset, and nothing of the change,
+                # stays beside the reset's driver: the reset net already spans
+                # the bank, and four far branches on it break its slew.
+                if instance in bank_fed:
+                    x, y = centroid(fixed_anchor[instance])
+                else:
+                    points = list(fixed_anchor[instance]) + [spare_place[trial[n]] for n in neighbours[instance] if n in trial]
+                    x = (sum(p[0] for p in points) + home_weight * home[0]) / (len(points) + home_weight)
+                    y = (sum(p[1] for p in points) + home_weight * home[1]) / (len(points) + home_weight)
+                spare, pins = min(options, key=lambda option: (distance(spare_place[option[0]], (x, y)), option[0]))
+                taken.add(spare)
+                trial[instance] = spare
+                trial_pins[instance] = pins
+        return trial, trial_pins
+
+    by_home = sorted(group_place, key=lambda g: (distance(group_place[g], home), g))
+    for count in range(1, len(by_home) + 1):
+        trial, trial_pins = place_shared(set(by_home[:count]))
+        if trial is not None:
+            break
+    else:
+        sys.exit('ECO MAP FAIL: the spares cannot hold the shared cells of the change')
+    for instance, spare in trial.items():
+        pool[layout.master(spare)].remove(spare)
+        chosen[instance] = spare
+        pin_map[instance] = trial_pins[instance]
+
     report = {}
     for instance in instances:
         place = spare_place[chosen[instance]]
@@ -480,8 +505,8 @@ def assign(patch, signals, layout, free, groups, home, lane_slacks, rounds=4, ho
 
 def clock_leaves(patch, chosen, signals, layout, prefix, copy_arrivals, leaf_arrivals, clock='axi_clk', per_leaf=1,
                  tolerance=5.0):
-    """Each new flip-flop joins the nearest leaf of the bank's own clock tree
-    whose clock arrives no earlier than at its lane's status copy, less a few
+    """Each new flip-flop joins the nearest leaf of the AXI clock tree whose
+    clock arrives no earlier than at its lane's status copy, less a few
     picoseconds, so that the new register has at least the copy's setup time.
     The leaf's buffers lead back to the clock port through no clock gate, and
     no leaf takes more than one new flip-flop, so that no leaf's load grows
@@ -491,13 +516,11 @@ def clock_leaves(patch, chosen, signals, layout, prefix, copy_arrivals, leaf_arr
         driver = layout.driver.get(net)
         if driver is None or not driver[0].startswith('clkbuf_leaf_') or net not in leaf_arrivals:
             continue
-        if not any(instance.startswith(prefix) and pin == 'CLK' for instance, pin in pins):
-            continue
         root, inverted = source_of(layout, layout.pins[driver[0]]['A'])
         if root == clock and not inverted:
             leaves[net] = layout.location(driver[0])
     if not leaves:
-        sys.exit('ECO MAP FAIL: no clock leaf of the bank found')
+        sys.exit('ECO MAP FAIL: no leaf of the AXI clock tree found')
     taken = defaultdict(int)
     for instance in sorted(chosen):
         port = patch.pins[instance].get('CLK')
@@ -508,10 +531,10 @@ def clock_leaves(patch, chosen, signals, layout, prefix, copy_arrivals, leaf_arr
         options = [net for net in leaves if taken[net] < per_leaf
                    and leaf_arrivals[net] >= copy_arrivals[lane] - tolerance]
         if not options:
-            sys.exit(f'ECO MAP FAIL: no free clock leaf of the bank arrives as late as the copy of lane {lane}')
+            sys.exit(f'ECO MAP FAIL: no free leaf of the AXI clock tree arrives as late as the copy of lane {lane}')
         leaf = min(options, key=lambda net: (distance(leaves[net], place), net))
         taken[leaf] += 1
-        signals[port] = (leaf, f'nearest free leaf of the bank clock tree arriving no earlier than the copy '
+        signals[port] = (leaf, f'nearest free leaf of the AXI clock tree arriving no earlier than the copy '
                                f'({leaf_arrivals[leaf]:.1f} against {copy_arrivals[lane]:.1f} ps), driver '
                                f'{distance(leaves[leaf], place):.1f} um away')
 
@@ -651,6 +674,10 @@ def main():
     parser.add_argument('--tcl', required=True, help='edits for the layout')
     parser.add_argument('--record', required=True, help='signals and spares taken')
     parser.add_argument('--lane-slack', required=True, help='setup slack at each lane status copy of the base')
+    parser.add_argument('--home-weight', type=float, default=2.0,
+                        help='pull of the change home on the shared cells, against one pin each')
+    parser.add_argument('--no-stand-in', nargs='*', default=[],
+                        help='cells, by name pattern, that must take a spare of their own kind')
     parser.add_argument('--width', type=int, default=8192)
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
@@ -658,7 +685,12 @@ def main():
     cells = read_liberty(args.liberty)
     components, nets, units = read_def(args.def_file)
     layout = Netlist(components, nets, cells)
-    signals, response = resolve_signals(args.synth, args.module, args.prefix, layout, cells, args.width, args.seed)
+    response_name = def_name(args.prefix, 'response_data[3]$_SDFF_PP0_')
+    anchors = [def_name(args.prefix, f'copy_locked[{lane}]$_DFF_P_') for lane in range(8)] + [response_name]
+    if any(name not in layout.components for name in anchors):
+        sys.exit('ECO MAP FAIL: the status copies or the response register are not in the layout')
+    home = centroid([layout.location(name) for name in anchors])
+    signals, response = resolve_signals(args.synth, args.module, args.prefix, layout, cells, args.width, args.seed, home)
 
     patch_components, patch_nets = read_module(args.patch, args.patch_module)
     patch = Netlist(patch_components, patch_nets, cells)
@@ -680,9 +712,8 @@ def main():
                 sys.exit(f'ECO MAP FAIL: unread line in {args.lane_slack}: {line.strip()}')
     if sorted(lane_slacks) != list(range(8)):
         sys.exit(f'ECO MAP FAIL: {args.lane_slack} does not give all eight lanes')
-    anchors = [def_name(args.prefix, f'copy_locked[{lane}]$_DFF_P_') for lane in range(8)] + [response]
-    home = centroid([layout.location(name) for name in anchors])
-    chosen, pin_map, report = assign(patch, signals, layout, free, groups, home, lane_slacks)
+    chosen, pin_map, report = assign(patch, signals, layout, free, groups, home, lane_slacks, args.no_stand_in,
+                                     home_weight=args.home_weight)
     clock_leaves(patch, chosen, signals, layout, args.prefix, copy_arrivals, leaf_arrivals)
     failures, exercised = check(layout, patch, chosen, pin_map, signals, response, args.synth, args.module, args.prefix,
                                 args.width, args.seed)

@@ -42,9 +42,43 @@ def window_of(path):
     return (int(centre.x // pitch_x), int(centre.y // pitch_y)), columns * rows
 
 
-def main(folders):
+def changed_windows(boxes_path, gds_path):
+    """Windows that hold a shape that a metal-only change added or removed."""
+    layout = db.Layout()
+    layout.read(gds_path)
+    top = layout.top_cell()
+    die = db.DBox()
+    for shape in top.shapes(layout.find_layer(*DIE_LAYER)).each():
+        die += shape.dbbox()
+    if die.empty():
+        sys.exit(f"FAIL {gds_path}: no die box on {DIE_LAYER[0]}/{DIE_LAYER[1]}")
+    columns, rows = math.ceil(die.width() / WINDOW), math.ceil(die.height() / WINDOW)
+    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+    windows = set()
+    with open(boxes_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 6:
+                sys.exit(f"FAIL {boxes_path}: unread line {line.strip()}")
+            x1, y1, x2, y2 = (float(word) for word in words[2:])
+            for column in range(int(x1 // pitch_x), int(min(x2, die.right - 1e-6) // pitch_x) + 1):
+                for row in range(int(y1 // pitch_y), int(min(y2, die.top - 1e-6) // pitch_y) + 1):
+                    windows.add((column, row))
+    if not windows:
+        sys.exit(f"FAIL {boxes_path}: no changed shape")
+    return windows
+
+
+def main(arguments):
+    changed = None
+    if arguments[:1] == ["--changed"]:
+        if len(arguments) < 3:
+            sys.exit("usage: deck_windows.py [--changed BOXES GDS] DRC_FOLDER..")
+        changed = changed_windows(arguments[1], arguments[2])
+        arguments = arguments[3:]
+    folders = arguments
     if not folders:
-        sys.exit("usage: deck_windows.py DRC_FOLDER..")
+        sys.exit("usage: deck_windows.py [--changed BOXES GDS] DRC_FOLDER..")
     union = set()
     total = None
     for folder in folders:
@@ -60,6 +94,12 @@ def main(folders):
         union |= windows
         print(f"{folder}: {len(windows)} windows")
     print(f"{len(union)} of {total} windows checked over {len(folders)} runs")
+    if changed is not None:
+        reached = sorted(changed & union)
+        unreached = sorted(changed - union)
+        print(f"{len(changed)} windows hold changed shapes; {len(reached)} were checked, {len(unreached)} were not")
+        print("checked: " + " ".join(f"{c},{r}" for c, r in reached))
+        print("not checked: " + " ".join(f"{c},{r}" for c, r in unreached))
 
 
 if __name__ == "__main__":

@@ -44,6 +44,7 @@ def main():
     parser.add_argument('changed')
     parser.add_argument('--layers', required=True, help='KLayout layer properties (.lyp) for the layer names')
     parser.add_argument('--top', required=True)
+    parser.add_argument('--boxes', help='write the box in um of every added or removed shape and via')
     args = parser.parse_args()
     names = layer_names(args.layers)
 
@@ -109,6 +110,25 @@ def main():
     print(f'{"layer":<16} {"added":>8} {"removed":>8} {"shapes":>9}')
     for layer in sorted(set(via_added) | set(via_removed)):
         print(f'{"via cells " + layer:<16} {via_added[layer]:>8} {via_removed[layer]:>8}')
+    if args.boxes:
+        with open(args.boxes, 'w') as handle:
+            for layout, cell, kind in ((base, base_cells[args.top], 'removed'), (changed, changed_cells[args.top], 'added')):
+                other = changed_shapes if kind == 'removed' else base_shapes
+                for index in layout.layer_indexes():
+                    info = layout.get_info(index)
+                    against = other.get((info.layer, info.datatype), collections.Counter())
+                    for shape in cell.shapes(index).each():
+                        if str(shape) not in against:
+                            box = shape.dbbox()
+                            handle.write(f'{kind} {names.get((info.layer, info.datatype), "?")} '
+                                         f'{box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}\n')
+                other_instances = changed_instances if kind == 'removed' else base_instances
+                for instance in cell.each_inst():
+                    name = layout.cell(instance.cell_index).name
+                    text = f'{name} {instance.trans} {instance.cplx_trans}'
+                    if name in via_cells and text not in other_instances:
+                        box = instance.dbbox()
+                        handle.write(f'{kind} {via_cells[name]} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}\n')
     base_layers_changed = []
     for key in sorted(set(base_shapes) | set(changed_shapes)):
         before = base_shapes.get(key, collections.Counter())
