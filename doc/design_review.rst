@@ -215,12 +215,13 @@ patched copy of the RTL.
        base layers gives the south region enough groups beside the status
        copy registers for a change of this size, about six groups within
        30 um, and restores the reach there.
-     - The change took 79 spares in 10 groups at each revision, lanes up to
-       138 um from the bank, recorded in
-       ``runs/2026-12-27-release-1.2-eco.rst``. Timing through the change
-       closes at both revisions. The furthest register from a free spare
-       flip-flop stays 50.4 um, because the flops taken were not the ones
-       that set the reach.
+     - The change took 98 spares in 8 groups at each revision, up to 97 um
+       from the bank's status registers, recorded in
+       ``runs/2026-12-27-release-1.2-eco.rst``. The first mappings broke the
+       slew limit on up to 35 pins; only lanes written in pairs to fit one
+       group, and inverters as taps, brought every net under it. The
+       furthest register from a free spare flip-flop stays 50.4 um, because
+       the flops taken were not the ones that set the reach.
    * - L3
      - ``make top-spares`` and ``top-b-spares`` require every spare input
        on its tie net, no spare output driving a net and no spare on a clock

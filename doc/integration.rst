@@ -315,6 +315,28 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
      - ``scan_in[33]``, ``scan_out[33]``
      - 1,733 / 1,733
 
+Lock loss bits
+--------------
+
+From release 1.2, bit 3 of each lane's ``LANE_STATUS`` (0x10C + 0x20 N) is
+``lock_lost``. It is set when the block's copy of that lane's locked bit
+falls, whatever the cause (a loss of lock, a setpoint or ratio write that
+breaks it, ``LANE_CTRL.enable`` cleared, or a core or ADC reset), and stays
+set until software writes 1 to bit 3 of the same register with
+``s_axi_wstrb[0]`` high. A write of 0, or with ``s_axi_wstrb[0]`` low, leaves
+it, and no other bit of ``LANE_STATUS`` can be written. ``axi_rst_n`` clears
+it. Reads of release 1.1 return 0 in bit 3, so software that ignores the bit
+is unaffected. A typical use:
+
+- read ``LANE_STATUS`` of each lane after the lanes have locked, and write
+  0x8 to clear any ``lock_lost`` that the start left set
+- poll it, and treat a set bit as a disturbance of that lane's samples since
+  the last clear, even when locked reads 1 again; clear it once handled
+
+After scan test the bits hold arbitrary values until ``axi_rst_n`` is
+asserted. ``doc/interface.rst`` (Lock loss) gives the outcome where a clear,
+a read and each reset meet.
+
 Spare cells
 -----------
 
@@ -324,7 +346,11 @@ revision A and 56 at the top of revision B. Their inputs are tied low through
 a tie cell of their own group and their outputs are open. None is on a scan
 chain or a clock net, and their flip-flops are neither scan flops nor timed.
 A metal-only change on release 1.1 keeps every cell, tap and fill cell where
-it is.
+it is. Release 1.2 takes 98 of the top's spares at each revision for the
+``lock_lost`` bits (``runs/2026-12-27-release-1.2-eco.rst``); its eight
+flip-flops are on no scan chain, so the pattern generator must treat them as
+unknown and mask ``response_data[3]`` of chain 33 where they reach it
+(``doc/plan.rst``, Scan loss in release 1.2).
 
 Power
 -----

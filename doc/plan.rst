@@ -708,13 +708,18 @@ revision as the layout flow left it, in these steps:
   the response register. Registers are found by name. A decode that the
   change could share is taken only where its logic function, evaluated from
   the base netlist, equals the one needed.
-- The gates that the late request signals pass through (the read mux, its
-  selects and the clear decode) take the fewest spare groups nearest to the
-  bank's status registers that hold them. A spare of another kind stands in
-  where its other inputs, left on the tie cell, make it the same gate (an
-  AOI21 with B low is a NAND2, for example). Then each lane's gates and
-  flip-flop take one group, the nearest that holds them all, the lane with
-  the least setup slack at its status copy first.
+- Every net of the change must stay under the cells' slew limit, and the
+  spare cells are x1 and x2, so nets are kept short. The lanes go in pairs,
+  the two written in different cells so that both fit one spare group, and
+  each pair takes the nearest group that holds it, the pair with the least
+  setup slack at a status copy first. The shared gates (the read mux, its
+  selects, the clear decode and the buffers) then take the fewest remaining
+  groups nearest to the bank's status registers that hold them. A spare of
+  another kind stands in where its other inputs, left on the tie cell, make
+  it the same gate (an AOI21 with B low is a NAND2, for example).
+- The bank's signals are tapped by inverters beside their drivers, one per
+  pair for the reset and the clear, so that the bank's own nets gain little
+  wire, and the flip-flops' outputs are buffered for the read mux.
 - A new flip-flop's clock joins the nearest leaf of the AXI clock tree whose
   clock arrives no earlier than at the status copy of its lane (within 5 ps),
   one new flip-flop to a leaf, so that the new register has the copy's time

@@ -426,3 +426,26 @@ files have a typical-only view: they are estimates.
      - 0 deck markers
      - 80.3%, drop 1.06%
      - ``2026-12-26-release-1.1.rst``
+   * - S26
+     - lane
+     - release 1.2, the lane unchanged since release 1.1 (GDS ``f311d562``),
+       sign-off whole with ``--record``: SIGNOFF PASS, every figure as S20
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0 deck markers
+     - 54.9%, drop 0.62%
+     - ``2026-12-27-release-1.2-eco.rst``
+   * - S27
+     - top A
+     - release 1.2, the metal-only change on release 1.1's top (GDS
+       ``81ecfd74``), commit 6111f92, sign-off whole with ``--record``:
+       SIGNOFF PASS
+     - +43.4
+     - 0
+     - +23.0
+     - 0
+     - 0 deck markers
+     - 75.4%, drop 1.06%
+     - ``2026-12-27-release-1.2-eco.rst``

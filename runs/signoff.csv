@@ -27,6 +27,20 @@ asrc_b,setup_slack_ns,0.039036
 asrc_b,synth_cells,15312
 asrc_b,timed_endpoints,31280
 asrc_b,wire_length_um,613483
+asrc_eco,bench_lane_msps,26562.6
+asrc_eco,cell_area_um2,6683.56
+asrc_eco,core_area_um2,142753
+asrc_eco,die_area_um2,142753
+asrc_eco,excepted_endpoints,216
+asrc_eco,exceptions,8
+asrc_eco,hold_slack_ns,0.023034
+asrc_eco,max_delays_ns,0.74074
+asrc_eco,period_ns,0.74074
+asrc_eco,power_mw,520.686
+asrc_eco,setup_slack_ns,0.043426
+asrc_eco,synth_cells,15375
+asrc_eco,timed_endpoints,31296
+asrc_eco,wire_length_um,622383
 asrc_lane,bench_lane_msps,26562.6
 asrc_lane,cell_area_um2,6149.54
 asrc_lane,core_area_um2,12579.4
