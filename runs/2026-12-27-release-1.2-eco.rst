@@ -309,6 +309,15 @@ eight new flip-flops. The mutation check's survivor is M1
 of ``doc/design_review.rst``, and its draw put no mutant on the new lines, as
 the three further draws of ``runs/2026-12-27-lock-lost-tests.rst`` did not.
 
+S28 is the whole sign-off of the changed top of revision B
+(``signoff/asrc_b_eco.toml``, GDS ``7d3f4515``) with ``--record``: SIGNOFF
+PASS, 30 checks, with setup +18.5 ps (release 1.1, S25: +39.0 ps), hold
++24.2 ps (+25.4 ps), the drop 1.06% of VDD and 1.05% of VSS and power
+520.37 mW (estimates). Its frozen table holds the base layers, pins and
+outline of revision B's release 1.1 layout; revision B's pins against
+revision A's are held by ``make compare-pins-eco`` on the changed layouts,
+which passes.
+
 The earlier whole run on the first changed layout failed on slew and clock
 slew (see Mapping above) and was stopped; its layout is not kept.
 
@@ -316,15 +325,16 @@ Deck windows
 ------------
 
 The changed shapes of A lie in 141 of the die's 1,464 windows of 10 um
-(``scripts/deck_windows.py --changed``). The deck of S27 checked 39 of them
-and found no marker. The other 102 were not checked: the further draws that
-the plan asks for, two at each revision, were not run in this session.
+(``scripts/deck_windows.py --changed``), and those of B in 164 of 1,392.
+The decks of S27 and S28 checked 39 and 50 of them and found no marker. The
+other 102 and 114 were not checked: the further draws asked for, two at each
+revision, were not run (two at B were started and stopped to give the record
+runs the machine).
 
 What was not run
 ----------------
 
-- Revision B's whole sign-off run with ``--record`` (S28), and the release
-  run from a clean checkout.
+- The release run from a clean checkout.
 - Further deck draws on the changed layouts of either revision.
 - A mutation draw that reaches the new lines; nine hand mutants of the bank's
   new logic stand in for it.

@@ -449,3 +449,15 @@ files have a typical-only view: they are estimates.
      - 0 deck markers
      - 75.4%, drop 1.06%
      - ``2026-12-27-release-1.2-eco.rst``
+   * - S28
+     - top B
+     - release 1.2, the metal-only change on release 1.1's top of revision B
+       (GDS ``7d3f4515``), commit 6111f92, sign-off whole with
+       ``--record``: SIGNOFF PASS
+     - +18.5
+     - 0
+     - +24.2
+     - 0
+     - 0 deck markers
+     - 80.3%, drop 1.06%
+     - ``2026-12-27-release-1.2-eco.rst``

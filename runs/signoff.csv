@@ -27,6 +27,20 @@ asrc_b,setup_slack_ns,0.039036
 asrc_b,synth_cells,15312
 asrc_b,timed_endpoints,31280
 asrc_b,wire_length_um,613483
+asrc_b_eco,bench_lane_msps,26562.6
+asrc_b_eco,cell_area_um2,6812.29
+asrc_b_eco,core_area_um2,134148
+asrc_b_eco,die_area_um2,134148
+asrc_b_eco,excepted_endpoints,216
+asrc_b_eco,exceptions,8
+asrc_b_eco,hold_slack_ns,0.024194
+asrc_b_eco,max_delays_ns,0.74074
+asrc_b_eco,period_ns,0.74074
+asrc_b_eco,power_mw,520.366
+asrc_b_eco,setup_slack_ns,0.018487
+asrc_b_eco,synth_cells,15375
+asrc_b_eco,timed_endpoints,31296
+asrc_b_eco,wire_length_um,619327
 asrc_eco,bench_lane_msps,26562.6
 asrc_eco,cell_area_um2,6683.56
 asrc_eco,core_area_um2,142753
