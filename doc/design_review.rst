@@ -254,7 +254,7 @@ patched copy of the RTL.
        1 either. The Latencies row applies to a fall that the copy saw high,
        and the Lock loss section states that a lock held for one core cycle
        can leave no trace.
-     - The Lock loss section now says so. No test drives a one-cycle lock,
+     - The Lock loss section says so. No test drives a one-cycle lock,
        which the bank's unit test cannot express at core rate; open.
    * - L5
      - Two statements of the Lock loss section fail. "No read returns locked
@@ -301,8 +301,12 @@ patched copy of the RTL.
      - Each new flip-flop takes the nearest ``axi_clk`` leaf whose clock
        arrives no earlier than at its copy, one to a leaf. ``make
        top-eco-timing`` gives the leaves' load and slew before and after.
-     - Sign-off timing and clock checks of the changed layout, not yet run.
-       Open.
+     - The whole sign-off of each changed layout, its timing and clock
+       checks included, gave SIGNOFF PASS. S27 at revision A has setup slack
+       +43.4 ps and hold slack +23.0 ps, and S28 at revision B +18.5 ps and
+       +24.2 ps (``runs/runs.rst``). ``make top-eco-timing`` gives the most
+       grown leaf at A as 14.4 to 25.0 fF, with its worst sink slew 34.0 to
+       60.7 ps at SS (``runs/2026-12-27-release-1.2-eco.rst``).
 
 Mutation survivors
 ------------------
@@ -311,14 +315,15 @@ The mutants below survive every run of the bench. M1 and M4 are argued
 equivalent from the RTL, because no port shows them; M4 changes a register's
 value, so a unit test that reads the register kills it. No run that fits the
 bench's time reaches M2 and M3, so each has a directed test of its own
-outside the bench. CI runs the directed tests of M2 to M4.
+outside the bench.
 
 M5 to M11 survived sign-off's mutation check drawn with seeds 1, 2 and 3 on
 the release 1.2 sources, in logic that release 1.2 did not change. Each has a
 directed unit test in the simulator. We ran each test on the committed RTL,
 where it passes, and on a copy of the RTL with its mutant, where it fails.
-These tests are not yet steps of ``scripts/check.sh`` or own checks of
-``make signoff``, and none was run on a netlist.
+The directed tests of M2 to M11 are steps of ``scripts/check.sh``, which CI
+runs, and own checks of ``make signoff``. They run on the RTL, and none was
+run on a netlist.
 
 .. list-table::
    :header-rows: 1

@@ -237,7 +237,9 @@ Register map
 Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
 read as zero and ignore writes. A write honours ``s_axi_wstrb`` byte by byte.
 Fields marked "clamped" take the nearest value of their range when a value
-outside it is written, and read back the clamped value.
+outside it is written, and read back the clamped value. A field is clamped
+after the strobed bytes have been merged into it, so a write of one byte of
+the setpoint is clamped together with the byte that it leaves.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +328,12 @@ been asserted. Where requests and resets meet, the outcome is:
      - Outcome
    * - The copy falls on the edge at which a clearing write reaches the bank
      - The bit stays set. A fall is never lost to a clear.
-   * - A read and a clearing write of the same ``LANE_STATUS`` wait in the
-       same cycle
-     - The write goes first, as for every register, and reaches the bank one
-       edge ahead of the read. The read returns bit 3 at 0 unless the copy
-       fell on the write's edge or the next one.
+   * - A clearing write and a read of the same ``LANE_STATUS`` accepted on
+       the same edge
+     - The write goes first. The read reaches the bank 12 edges after the
+       write's response is taken, which is 24 edges after the write with
+       ``s_axi_bready`` high. It returns bit 3 at 1 if the copy fell on the
+       write's edge or on a later edge before the read's.
    * - A read reaches the bank on the edge at which the copy falls
      - The read returns locked at 1 and bit 3 as it was. The next read
        returns locked at 0 and bit 3 at 1. Between a fall and the next clear
@@ -366,11 +369,12 @@ been asserted. Where requests and resets meet, the outcome is:
 Access rules
 ------------
 
-- The slave handles one request at a time, in the order accepted. It takes
-  a write once both its address and its data have been accepted.
-- When a write and a read are both waiting in the same cycle, the write goes
-  first, and the read returns the value after the write. This also decides a
-  read and a write of one register in the same cycle.
+- The slave handles one request at a time, and requests are served in the
+  order accepted. A write is accepted on the edge of the later of its address
+  and data handshakes, and a read and a write accepted on the same edge are
+  served write first. A read presented together with a write is therefore
+  served first when the slave takes the read on an earlier edge, for example
+  while a held write keeps ``s_axi_awready`` or ``s_axi_wready`` low.
 - A read returns the status as the bank held it a few core cycles before; the
   delay is fixed (Latencies below).
 - A write to a lane's settings while that lane or the core domain is in reset
@@ -392,7 +396,9 @@ Latencies
 
 All in rising edges of ``core_clk``, which also carries every ``axi_clk`` edge.
 The top's figures are for four register stages each way in the request and
-response link (S = 4). An idle slave is one with no request outstanding.
+response link (S = 4). An idle slave is one with no request outstanding. A
+request accepted while another is outstanding runs as if accepted on the edge
+at which the response of the request served before it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +416,13 @@ response link (S = 4). An idle slave is one with no request outstanding.
    * - Lane: beat issued in a RUN cycle to ``eq_valid`` and ``eq_data`` (high
        in the seventh cycle after the issue cycle)
      - 7
-   * - Lane: state, I, occ and R to ``sts_running``, ``cm_eligible``,
-       ``cm_integ``, ``sts_occupancy`` and ``sts_ratio`` (copies loaded on the
-       same edge)
+   * - Lane: state, I, occ and R to ``sts_running``, ``cm_integ``,
+       ``sts_occupancy`` and ``sts_ratio``, and state and the ``loop_enable``
+       input register to ``cm_eligible`` (copies loaded on the same edge)
      - 0
+   * - Lane: ``core_rst_n`` asserted to state OFF, and ``sts_running``,
+       ``sts_locked`` and ``cm_eligible`` low
+     - first edge at which ``core_rst_n`` is low
    * - Lane: ``core_rst_n`` released to the lane's release (first cycle in
        which ``go`` can be high)
      - 2
@@ -464,7 +473,9 @@ response link (S = 4). An idle slave is one with no request outstanding.
      - s - 2
    * - Top: sample edge to the new value in the tracker's ``cm_corr`` register
        and at the lanes' ``cm_corr`` ports, using ``cm_shift`` as the bank held
-       it after edge s + 17; a cleared enable zeroes the register on every edge
+       it after edge s + 17. The update applies if the tracker is enabled at
+       edge s + 20 (the bank's ``enable`` after edge s + 18), whatever it was
+       at the sample edge. A cleared enable zeroes the register on every edge.
      - 20 and 21
    * - Top: lane ``eq_valid`` and ``eq_data`` to ``eqN_valid`` and
        ``eqN_data`` (launch register)

@@ -181,10 +181,13 @@ is rounded to units of 1/64, and the rounding residue is added one unit at a
 time to the largest taps. For ``TAPS`` = 6 the output differs from the ideal
 value at the exact slot position by 0.90 LSB rms (SNR 19.0 dB) for a
 band-limited signal up to 0.45 of the sample rate at 8 LSB rms, and by
-0.72 LSB rms (SNR 27.4 dB) for a tone at 0.25 of the sample rate and 24 LSB
-amplitude (from ``model/loop.py``). Most of it is the six-tap filter's own
-error near the band edge (0.78 LSB rms), and the truncated phase adds a mean
-delay of 1/64 sample.
+0.72 LSB rms (SNR 27.4 dB) for the tone 24 cos(2 pi 0.25 m + 0.3) of input
+sample m (from ``model/loop.py``). Most of the first figure is the six-tap
+filter's own error near the band edge (0.78 LSB rms), and the truncated phase
+adds a mean delay of 1/64 sample. The second figure changes with the tone's
+phase. At a quarter of the rate the input samples meet only four points of
+the tone, so their rounding, and with it the error, depends on where those
+points lie.
 
 Output. ``eq_data`` carries 20 samples with ``eq_valid`` high for each beat,
 in beat order, a fixed number of core cycles after the beat is issued
@@ -281,8 +284,10 @@ The read side has four states: OFF, WAIT, PRIME and RUN. The lane is
 ``go`` when its ``enable`` setting is set, its core reset is released and the
 core side sees the ADC side out of reset.
 
-- Any state goes to OFF when ``go`` is low. In OFF, ``rn`` follows ``W``, A
-  is zero and I is zero.
+- Any state goes to OFF when ``go`` is low. In OFF, and in every cycle in
+  which ``go`` is low, the lane loads ``rn`` from ``W`` at the edge, so ``rn``
+  lags ``W`` by one cycle and occ reads 0, or 32 for one cycle after ``W``
+  advances by a row. A is zero and I is zero.
 - OFF goes to WAIT when ``go`` is high, with ``rn`` = W and A = 0.
 - WAIT goes to PRIME when 32 x ((W - rn) mod 128) >= setpoint.
 - PRIME lasts four cycles and loads the window, then goes to RUN. The previous
@@ -315,12 +320,16 @@ Lock. ``locked`` is set once the lane has been in RUN with the magnitude of err 
 1,024 consecutive cycles, and cleared in the first cycle that breaks either
 condition. It is a register, so it rises at the edge that ends the 1,024th
 such cycle and falls at the edge that ends the first cycle that breaks them.
+A cycle counts as in RUN when the state register holds RUN, also when ``go``
+is already low in it. A cleared ``enable`` or an ADC reset therefore clears
+``locked`` one edge after the state has gone to OFF.
 
 Common-mode tracker
 -------------------
 
 Each lane offers its integral I (``cm_integ``) and ``cm_eligible``, which is
-high while the lane runs with its loop enabled. The tracker sits in the
+high in each cycle in which the state is RUN and the lane's ``loop_enable``
+input register is set. The tracker sits in the
 middle channel of the top. Every 64 core cycles it takes the eligible lanes'
 integral terms, and with n eligible lanes (n > 0) it updates
 
@@ -342,12 +351,14 @@ a tenth of 20 x 2^(17 - 31), which keeps the common mode stable (see
 The model confirms this at every setting in range, with a tracker latency of
 12 cycles. The largest pole magnitude over one tracker period is 0.99976, at
 kp 21, ki 4 and cm_shift 7, where the least damped common-mode pair has a
-damping ratio of 0.12 and settles in about 264,000 cycles. The latency can
-grow to several hundred cycles with little change. A lane's own loop is least
-damped (0.27) at kp 17 and ki 9. At the default settings a lane locks 1,172 to
-1,224 core cycles after ``go`` at 0 and +600 ppm, and a frequency step of
-600 ppm moves the occupancy error by less than 2 samples without losing lock
-(from ``model/loop.py``).
+damping ratio of 0.12 and a time constant of about 264,000 cycles. The
+latency can grow to several hundred cycles with little change. A lane's own
+loop is least damped (0.27) at kp 17 and ki 9. At the default settings a lane
+locks 1,172 to 1,224 core cycles after ``go`` at 0 and +600 ppm, and a
+frequency step of 600 ppm moves the occupancy error, averaged over 1,024
+cycles, by less than 2 samples without losing lock (from ``model/loop.py``,
+over 16 means of 64 cycles). The err register itself carries a sawtooth of
+about 32 samples as rows arrive, so the figure holds only for the average.
 
 Resets
 ------
