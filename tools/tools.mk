@@ -43,13 +43,13 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
 	$(SYNTH_ENV) MACRO_LIBS='$(LANE_SLOW_LIB)' $(SYNTH) $(ROOT)/tools/synth.tcl asrc - $(TOP_SDC) $@ $(@:.v=.stat) asrc_lane '$(TOP_KEPT_MODULES)' \
 	  $(TOP_RTL) > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
 
-# The release 1.2 RTL, a patched copy of the frozen sources, is synthesized
-# only to prove the changed layout equal to it.
+# The release 1.2 RTL, a patched copy of the frozen sources, is the netlist of
+# revision B, and proves revision A's changed layout equal to it.
 ECO_SOURCE = $(BUILD)/eco/src
-ECO_NETLIST = $(BUILD)/eco/synth/asrc.v
+RELEASE_NETLIST = $(BUILD)/eco/synth/asrc.v
 ECO_RTL = $(addprefix $(ECO_SOURCE)/rtl/,$(notdir $(TOP_RTL)))
 
-$(ECO_NETLIST): $(ECO_SOURCE)/patched $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
+$(RELEASE_NETLIST): $(ECO_SOURCE)/patched $(TOP_SDC) $(ROOT)/tools/synth.tcl $(LANE_SLOW_LIB)
 	mkdir -p $(dir $@)
 	$(SYNTH_ENV) MACRO_LIBS='$(LANE_SLOW_LIB)' $(SYNTH) $(ROOT)/tools/synth.tcl asrc - $(TOP_SDC) $@ $(@:.v=.stat) asrc_lane '$(TOP_KEPT_MODULES)' \
 	  $(ECO_RTL) > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
@@ -158,8 +158,8 @@ top-equiv: $(TOP_FINAL_NETLIST)
 	$(call EQUIV_JOB,$(TOP_EQUIV),asrc,$(TOP_CLOCKS))
 	cd $(TOP_EQUIV) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml
 
-# The changed layouts of release 1.2 against the patched RTL
-.PHONY: top-eco-equiv top-b-eco-equiv
+# The layouts of release 1.2 against the patched RTL
+.PHONY: top-eco-equiv top-b-eco-equiv top-b-equiv
 define ECO_EQUIV_RULE
 $(1): $(ECO_SOURCE)/patched
 	rm -rf $(2)
@@ -173,6 +173,7 @@ $(1): $(ECO_SOURCE)/patched
 endef
 $(eval $(call ECO_EQUIV_RULE,top-eco-equiv,$(BUILD)/asrc_eco/equiv,$(BUILD)/asrc_eco/final.v))
 $(eval $(call ECO_EQUIV_RULE,top-b-eco-equiv,$(BUILD)/asrc_b_eco/equiv,$(BUILD)/asrc_b_eco/final.v))
+$(eval $(call ECO_EQUIV_RULE,top-b-equiv,$(BUILD)/asrc_b/equiv,$(BUILD)/asrc_b/final.v))
 
 # FLAT TIMING
 # Each mode and corner times the routed top with the eight routed lanes in
