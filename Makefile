@@ -10,7 +10,7 @@ include eco/eco.mk
 
 .PHONY: all check model bench early floorplan-check pictures signoff clean
 
-all: lane-gds lane-abstract top-eco-gds top-b-eco-gds
+all: lane-gds lane-abstract top-eco-gds top-b-gds
 
 # CI
 # The test command: the bench on both levels, the layout of both levels as far
@@ -37,16 +37,18 @@ early: lane-place top-place
 # Every level from a clean checkout to GDS, the sign-off of each, the project's
 # own checks of what sign-off does not measure, and the hand-off views. Every
 # step runs even when an earlier one fails, and the target fails at the end.
-# SIGNOFF_FLAGS = --release applies the release bars. The tops of release 1.2
-# are release 1.1's with the metal-only change of eco/.
+# SIGNOFF_FLAGS = --release applies the release bars. Release 1.2's top of
+# revision A is release 1.1's with the metal-only change of eco/, and its top
+# of revision B is laid out from release 1.2's RTL.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS = asrc_lane asrc_eco asrc_b_eco
-OWN_CHECKS = lane-check top-check top-b-check top-eco-final-check top-b-eco-final-check lane-scan top-eco-scan top-b-eco-scan \
-  lane-spares top-eco-spares top-b-eco-spares reset-check-eco slip-saturation tracker-saturation slot-booth bank-lock-lost \
+SIGNOFF_LEVELS = asrc_lane asrc_eco asrc_b
+OWN_CHECKS = lane-check top-check top-b-check lane-final-check top-eco-final-check top-b-final-check \
+  lane-scan top-eco-scan top-b-scan lane-spares top-eco-spares top-b-spares \
+  reset-check-eco slip-saturation tracker-saturation slot-booth bank-lock-lost \
   axi-backpressure bank-cm-ctrl lane-settings loop-ratio reset-sync \
-  flat-timing-eco flat-timing-b-eco clock-figures-eco clock-figures-b-eco compare-pins-eco top-eco-masks top-b-eco-masks
+  flat-timing-eco flat-timing-b clock-figures-eco clock-figures-b compare-clocks compare-pins-eco top-eco-masks
 
-signoff: lane-gds lane-abstract top-eco-gds top-b-eco-gds
+signoff: lane-gds lane-abstract top-eco-gds top-b-gds
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -74,11 +74,11 @@ $(2)/results/asap7/asrc/eco/6_1_fill.odb: $(4)/eco_edits.tcl $(ECO_DIR)/eco_rout
 	grep "ECO ROUTE" $(4)/eco_route.log
 	cp $(3)/6_1_fill.sdc $(2)/results/asap7/asrc/eco/6_1_fill.sdc
 
-$(4)/final.def: $(2)/results/asap7/asrc/eco/6_1_fill.odb $(ECO_NETLIST)
+$(4)/final.def: $(2)/results/asap7/asrc/eco/6_1_fill.odb $(RELEASE_NETLIST)
 	$(6) FLOW_VARIANT=eco do-6_report > $(4)/eco_report.log 2>&1 || { tail -20 $(4)/eco_report.log; exit 1; }
 	cp $(2)/results/asap7/asrc/eco/6_final.def $(4)/final.def
 	cp $(2)/results/asap7/asrc/eco/6_final.v $(4)/final.v
-	cp $(ECO_NETLIST) $(4)/synth.v
+	cp $(RELEASE_NETLIST) $(4)/synth.v
 
 $(4)/final.gds: $(4)/final.def $(FLOW_DIR)/common/gds_stamp.py
 	$(6) FLOW_VARIANT=eco do-gds > $(4)/eco_gds.log 2>&1 || { tail -20 $(4)/eco_gds.log; exit 1; }
@@ -111,10 +111,12 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 top-eco-final-check:
 	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_ECO)/final.def $(FLOW_DIR)/asrc/config.mk \
 	  $(ROOT)/signoff/asrc.limits.toml A $(CHECK_LEFS) $(LANE_LEF) --routed
+	python3 $(ROOT)/scripts/check_slvt.py $(TOP_ECO)/final.def
 
 top-b-eco-final-check:
 	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_B_ECO)/final.def $(FLOW_DIR)/asrc/config.mk \
 	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --routed
+	python3 $(ROOT)/scripts/check_slvt.py $(TOP_B_ECO)/final.def
 
 top-eco-spares:
 	python3 $(ROOT)/scripts/check_spares.py $(TOP_ECO)/final.def $(TOP_RESULTS)/spares.txt --mix $(FLOW_DIR)/common/spares.mk \
@@ -145,7 +147,7 @@ top-b-eco-masks:
 	  --boxes $(TOP_B_ECO)/changed_boxes.txt > $(TOP_B_ECO)/masks.txt; status=$$?; cat $(TOP_B_ECO)/masks.txt; exit $$status
 
 compare-pins-eco:
-	python3 $(ROOT)/scripts/compare_pins.py $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def --strip $(NORTH_STRIP)
+	python3 $(ROOT)/scripts/compare_pins.py $(TOP_ECO)/final.def $(TOP_B_WORK)/final.def --strip $(NORTH_STRIP)
 
 $(eval $(call FLAT_RULE,flat-timing-eco,$$(BUILD)/flat_eco,$$(TOP_ECO),$$(TOP_ECO_RESULTS)))
 $(eval $(call FLAT_RULE,flat-timing-b-eco,$$(BUILD)/flat_b_eco,$$(TOP_B_ECO),$$(TOP_B_ECO_RESULTS)))

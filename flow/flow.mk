@@ -19,13 +19,19 @@ LANE_RESULTS = $(LANE_WORK)/results/asap7/asrc_lane/base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/asrc/base
 TOP_B_RESULTS = $(TOP_B_WORK)/results/asap7/asrc/base
 
+# Clocks whose trees revision B takes from revision A (ADC CLOCK TREES OF
+# REVISION B below)
+ALIGNED_CLOCKS = $(foreach lane,0 1 2 3 4 5 6 7,adc$(lane)_clk)
+CLOCK_TEMPLATE = $(TOP_RESULTS)/clock_template.txt
+
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc_lane/config.mk WORK_HOME=$(LANE_WORK) \
   LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_WORK) OUTLINE=A ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
   LANE_GDS=$(LANE_WORK)/final.gds LANE_SCAN_RECORD=$(LANE_RESULTS)/scan_chains.txt
 TOP_B_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/asrc/config.mk WORK_HOME=$(TOP_B_WORK) OUTLINE=B ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
+  TOP_NETLIST=$(RELEASE_NETLIST) TOP_SDC=$(TOP_SDC) CLOCK_TEMPLATE=$(CLOCK_TEMPLATE) \
+  LANE_LEF=$(LANE_LEF) LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) \
   LANE_GDS=$(LANE_WORK)/final.gds LANE_SCAN_RECORD=$(LANE_RESULTS)/scan_chains.txt
 
 # level name, flow command, work folder, results folder, netlist, constraints,
@@ -127,7 +133,21 @@ endef
 
 $(eval $(call LEVEL_RULES,lane,$(LANE_FLOW),$(LANE_WORK),$(LANE_RESULTS),$(LANE_NETLIST),$(LANE_SDC),1000,asrc_lane))
 $(eval $(call LEVEL_RULES,top,$(TOP_FLOW),$(TOP_WORK),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC),400,asrc))
-$(eval $(call LEVEL_RULES,top-b,$(TOP_B_FLOW),$(TOP_B_WORK),$(TOP_B_RESULTS),$(TOP_NETLIST),$(TOP_SDC),400,asrc))
+$(eval $(call LEVEL_RULES,top-b,$(TOP_B_FLOW),$(TOP_B_WORK),$(TOP_B_RESULTS),$(RELEASE_NETLIST),$(TOP_SDC),400,asrc))
+
+# ADC CLOCK TREES OF REVISION B
+# One ADC array serves either revision. The west column of the top holds the
+# same pins, lanes and capture registers in both, so revision B's ADC trees
+# are revision A's: the trees that the tree builder makes for the ADC clocks
+# are replaced by copies of revision A's, which gives both revisions one
+# insertion delay at the capture registers.
+$(CLOCK_TEMPLATE): $(TOP_RESULTS)/4_cts.odb $(FLOW_DIR)/common/clock_template.tcl $(FLOW_DIR)/common/clock_arrival.tcl
+	$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc run RUN_SCRIPT=$(FLOW_DIR)/common/clock_template.tcl \
+	  RUN_LOG_NAME_STEM=clock_template ALIGNED_CLOCKS='$(ALIGNED_CLOCKS)' CLOCK_TEMPLATE_OUTPUT=$@ > $(TOP_WORK)/clock_template.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/clock_template.log; exit 1; }
+	grep "CLOCK TEMPLATE" $(TOP_WORK)/clock_template.log
+
+$(TOP_B_RESULTS)/4_cts.odb: $(CLOCK_TEMPLATE)
 
 # The top's GDS takes in the routed lane's.
 $(TOP_WORK)/final.gds $(TOP_B_WORK)/final.gds: $(LANE_WORK)/final.gds
@@ -218,15 +238,21 @@ top-b-check:
 	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --reference $(TOP_WORK)/3_place.def
 	python3 $(ROOT)/scripts/check_slvt.py $(TOP_B_WORK)/3_place.def
 
-# The routed layouts keep every cell and M1 to M6 wire out of the keep-out.
-.PHONY: top-final-check top-b-final-check
+# The routed layouts keep every cell, pin and M1 to M6 wire out of the
+# keep-out, and hold the SLVT share of what is delivered.
+.PHONY: lane-final-check top-final-check top-b-final-check
+lane-final-check:
+	python3 $(ROOT)/scripts/check_slvt.py $(LANE_WORK)/final.def
+
 top-final-check:
 	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_WORK)/final.def $(FLOW_DIR)/asrc/config.mk \
 	  $(ROOT)/signoff/asrc.limits.toml A $(CHECK_LEFS) $(LANE_LEF) --routed
+	python3 $(ROOT)/scripts/check_slvt.py $(TOP_WORK)/final.def
 
 top-b-final-check:
 	python3 $(ROOT)/scripts/check_floorplan.py $(TOP_B_WORK)/final.def $(FLOW_DIR)/asrc/config.mk \
 	  $(ROOT)/signoff/asrc.limits.toml B $(CHECK_LEFS) $(LANE_LEF) --routed
+	python3 $(ROOT)/scripts/check_slvt.py $(TOP_B_WORK)/final.def
 
 # CLOCK FIGURES
 # Insertion delay and skew of every clock port of the top, at the slow and fast
@@ -252,3 +278,14 @@ $(1):
 endef
 $(eval $(call CLOCK_FIGURES_RULE,clock-figures,asrc,$(TOP_WORK),$(TOP_RESULTS)))
 $(eval $(call CLOCK_FIGURES_RULE,clock-figures-b,asrc_b,$(TOP_B_WORK),$(TOP_B_RESULTS)))
+
+# ADC CLOCKS OF BOTH REVISIONS
+# One ADC array serves either revision, so each ADC clock's mean arrival at
+# revision B's capture registers must be revision A's, within the tolerance
+# of the integration notes, at both corners. It reads the clock figures of the
+# delivered layouts of both revisions.
+ADC_CLOCK_TOLERANCE = 5.0
+
+.PHONY: compare-clocks
+compare-clocks:
+	python3 $(ROOT)/scripts/compare_clocks.py --clocks '$(ALIGNED_CLOCKS)' --tolerance $(ADC_CLOCK_TOLERANCE) $(TOP_ECO) $(TOP_B_WORK)

@@ -76,7 +76,7 @@ echo "VIEWS $(2): $$(ls $(1) | grep -vc logs) files in $(1), sign-off verdict $$
 endef
 
 .PHONY: views views-asrc_lane views-asrc views-asrc_b views-asrc_eco views-asrc_b_eco
-views: views-asrc_lane views-asrc_eco views-asrc_b_eco
+views: views-asrc_lane views-asrc_eco views-asrc_b
 
 views-asrc_lane:
 	rm -rf $(VIEWS_DIR)/asrc_lane

@@ -49,12 +49,15 @@ step lane-layout make lane-gds
 step lane-floorplan make lane-check
 step lane-routed python3 scripts/check_flow.py asrc_lane build/asrc_lane/final.def build/asrc_lane/reports/asap7/asrc_lane/base signoff/pending \
   "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef"
+step lane-slvt make lane-final-check
 step lane-scan make lane-scan
 step lane-spares make lane-spares
 step lane-equivalence make lane-equiv
 step lane-early signoff run signoff/asrc_lane.toml --early build/asrc_lane/3_place.def -j "$JOBS" --out build/signoff/ci/asrc_lane.early
 
-# TOP LAYOUT
+# REVISION A
+# Release 1.1's layout from the frozen files, and release 1.2's metal-only
+# change on it
 step lane-views make lane-abstract
 step top-layout make top-gds
 step top-floorplan make top-check
@@ -65,20 +68,6 @@ step top-spares make top-spares
 step top-keepout make top-final-check
 step top-equivalence make top-equiv
 step top-early signoff run signoff/asrc.toml --early build/asrc/3_place.def -j "$JOBS" --out build/signoff/ci/asrc.early
-
-# REVISION B
-step top-b-layout make top-b-gds
-step top-b-floorplan make top-b-check
-step top-b-routed python3 scripts/check_flow.py asrc-b build/asrc_b/final.def build/asrc_b/reports/asap7/asrc/base signoff/pending \
-  "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
-step top-b-scan make top-b-scan
-step top-b-spares make top-b-spares
-step top-b-keepout make top-b-final-check
-step top-b-pins make compare-pins
-step pins-selftest make compare-pins-selftest
-
-# RELEASE 1.2
-# The metal-only change on the base layouts of both revisions
 step top-eco-layout make top-eco-gds
 step top-eco-routed python3 scripts/check_flow.py asrc-eco build/asrc_eco/final.def build/asrc/reports/asap7/asrc/eco signoff/pending \
   "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
@@ -88,16 +77,24 @@ step top-eco-scan make top-eco-scan
 step top-eco-spares make top-eco-spares
 step top-eco-keepout make top-eco-final-check
 step top-eco-equivalence make top-eco-equiv
-step top-b-eco-layout make top-b-eco-gds
-step top-b-eco-routed python3 scripts/check_flow.py asrc-b-eco build/asrc_b_eco/final.def build/asrc_b/reports/asap7/asrc/eco signoff/pending \
+
+# REVISION B
+# Release 1.2's layout from the patched RTL, with the ADC trees built to
+# revision A's arrival
+step top-b-layout make top-b-gds
+step top-b-floorplan make top-b-check
+step top-b-routed python3 scripts/check_flow.py asrc-b build/asrc_b/final.def build/asrc_b/reports/asap7/asrc/base signoff/pending \
   "$PLATFORM/lef/asap7_tech_1x_201209.lef" "$PLATFORM/lef/fakeregfile_64x64.lef" build/asrc_lane/asrc_lane.lef
-step top-b-eco-masks make top-b-eco-masks
-step top-b-eco-timing make top-b-eco-timing
-step top-b-eco-scan make top-b-eco-scan
-step top-b-eco-spares make top-b-eco-spares
-step top-b-eco-keepout make top-b-eco-final-check
-step top-b-eco-equivalence make top-b-eco-equiv
-step top-eco-pins make compare-pins-eco
+step top-b-scan make top-b-scan
+step top-b-spares make top-b-spares
+step top-b-keepout make top-b-final-check
+step top-b-equivalence make top-b-equiv
+step top-b-early signoff run signoff/asrc_b.toml --early build/asrc_b/3_place.def -j "$JOBS" --out build/signoff/ci/asrc_b.early
+step top-b-pins make compare-pins-eco
+step pins-selftest make compare-pins-selftest
+step clock-figures-a make clock-figures-eco
+step clock-figures-b make clock-figures-b
+step adc-clocks make compare-clocks
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

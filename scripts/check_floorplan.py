@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import math
 import os
 import re
 import sys
@@ -206,14 +207,21 @@ def main(argv):
         height_a = (die[3] - die[1]) / dbu
         if outline == "B":
             height_a /= 1.0 - float(settings["NORTH_RESERVE"])
+        # Cells, pins and wires are held out of the keep-out as the flow draws
+        # it, rounded up to whole sites and rows. The blockages only need to
+        # cover the specification's box, less the placer's 0.6 um snap.
         width = float(settings["KEEPOUT_WIDTH"]) * (die[2] - die[0]) / dbu
         height = float(settings["KEEPOUT_HEIGHT"]) * height_a
-        keepout = (die[0], die[1], die[0] + round((width - 0.6) * dbu), die[1] + round((height - 0.6) * dbu))
-        print(f"keep-out {width:.2f} x {height:.2f} um")
-        check(any(kind == "PLACEMENT" and not soft and covers(box, keepout) for kind, _, box, soft in design["blockages"]),
+        site_width, row_height = 0.054, 0.27
+        drawn_width = site_width * math.ceil(round(width / site_width, 6))
+        drawn_height = row_height * math.ceil(round(height / row_height, 6))
+        keepout = (die[0], die[1], die[0] + round(drawn_width * dbu), die[1] + round(drawn_height * dbu))
+        covered = (die[0], die[1], die[0] + round((width - 0.6) * dbu), die[1] + round((height - 0.6) * dbu))
+        print(f"keep-out {width:.3f} x {height:.3f} um, {drawn_width:.3f} x {drawn_height:.3f} um as drawn")
+        check(any(kind == "PLACEMENT" and not soft and covers(box, covered) for kind, _, box, soft in design["blockages"]),
               "no hard placement blockage covers the keep-out")
         for layer in () if routed else ("M1", "M2", "M3", "M4", "M5", "M6"):
-            check(any(kind == "LAYER" and name == layer and covers(box, keepout) for kind, name, box, _ in design["blockages"]),
+            check(any(kind == "LAYER" and name == layer and covers(box, covered) for kind, name, box, _ in design["blockages"]),
                   f"no {layer} routing blockage covers the keep-out")
         for name, (master, place) in components.items():
             if place is None:

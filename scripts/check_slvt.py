@@ -26,8 +26,13 @@ def main(argv):
         masters = [master for master, _ in read_def(argv[0])["components"].values()]
     else:
         masters = masters_of_netlist(argv[0])
+    # Fill, decap and tap cells carry no logic and are not counted.
     counts = {}
+    physical = 0
     for master in masters:
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            physical += 1
+            continue
         match = CELL.fullmatch(master)
         if match:
             counts[match.group(1)] = counts.get(match.group(1), 0) + 1
@@ -37,7 +42,7 @@ def main(argv):
     if total == 0:
         fail(f"no standard cells in {argv[0]}")
     share = 100.0 * counts.get("SL", 0) / total
-    summary = ", ".join(f"{vt} {counts.get(vt, 0)}" for vt in ("L", "R", "SL"))
+    summary = ", ".join(f"{vt} {counts.get(vt, 0)}" for vt in ("L", "R", "SL")) + f"; {physical} fill and tap cells left out"
     if share > limit:
         fail(f"SLVT {share:.1f}% of {total} cells ({summary}) is above {limit:.0f}%")
     print(f"PASS SLVT {share:.1f}% of {total} cells ({summary}), limit {limit:.0f}%")

@@ -1,5 +1,5 @@
 include = "signoff/asrc_b.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 # MODES
@@ -66,12 +66,13 @@ def = "build/asrc_b/final.def"
 gds = "build/asrc_b/final.gds"
 
 # REVISION A
-# Revision B is the same netlist in an outline 6% shorter at the north edge.
-# Its ports, and the order of the pins along each edge, must be revision A's.
-# The logic is not held: the scan chains are stitched by location after
-# global placement, so most scan flip-flops of revision B take their scan
-# input from another flip-flop than in revision A.
+# Revision B is laid out from release 1.2's RTL, the frozen sources with
+# eco/'s patches, in an outline 6% shorter at the north edge. Its ports, and
+# the order of the pins along each edge, must be those of revision A as
+# delivered. The logic is not held: revision A's release 1.2 logic is made of
+# spare cells, and the scan chains are stitched by location after global
+# placement.
 [frozen]
-start = "build/asrc/final.def"
+start = "build/asrc_eco/final.def"
 keep = ["ports", "pin_order"]
 reason = "revision B changes only the north edge of revision A's outline"

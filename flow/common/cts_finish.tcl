@@ -89,6 +89,11 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# TREES OF THE REFERENCE REVISION
+if {[info exists ::env(CLOCK_TEMPLATE)] && $::env(CLOCK_TEMPLATE) ne ""} {
+  source $::env(FLOW_DIR)/common/clock_copy.tcl
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays
 # count from the registers' mean clock arrival, then setup and hold are
