@@ -61,16 +61,19 @@ Pins
        ``scan_out``, east of the keep-out (70 pins)
 
 The pins of each revision are in the PINS section of its final DEF
-(``build/asrc/final.def``, ``build/asrc_b/final.def``) and in its LEF abstract
-(``build/views/asrc/asrc.lef``, ``build/views/asrc_b/asrc.lef``).
-``make compare-pins`` reads both final DEFs and fails unless every west, east
+(``build/asrc_eco/final.def``, ``build/asrc_b/final.def``) and in its LEF
+abstract (``build/views/asrc_eco/asrc.lef``, ``build/views/asrc_b/asrc.lef``).
+``make compare-pins-eco`` reads both final DEFs and fails unless every west, east
 and south pin of revision B has revision A's layer, shape and coordinates,
 every north pin keeps its layer, shape and x in the same order, and the
 keep-out is the same. Supply pins follow the die and are not compared.
 
 Every data port of the top meets an LVT ``BUFx2`` of its own beside its pin,
-inputs and outputs alike; the clock ports meet the clock tree's buffers. No
-port wires straight into a lane pin or into logic.
+inputs and outputs alike, and no data port wires straight into a lane pin or
+into logic. The clock ports meet the clock trees' buffers. ``adc0_clk`` and
+``adc1_clk`` also wire straight into their lanes' clock pins, because there
+the tree builder balanced the top's capture registers against the lane's own
+tree with the lane's pin at the root.
 
 Clocks
 ------
@@ -91,20 +94,33 @@ Clock insertion delay
 The table gives, for each clock port, the insertion delay to the clock pins
 of the registers and register files of both levels, with the eight lanes
 timed in place from their own routed netlists and parasitics
-(``make clock-figures`` and ``make clock-figures-b``, on the release 1.1
-layouts of runs S21 and S22; the release run S24 and S25 gave the same
-figures). Each figure lies midway between the early and
-late arrival of the rising edge in functional mode, with 5% OCV, and
-includes the port's modelled ``BUFx2`` driver. The skew is the latest clock
-pin less the earliest over both levels. Every port budget
-(Port timing, below) counts from the mean arrival over the top's own
-registers of that clock (the last two columns), so that is where the ADC's
-launch clock and the equalizer's capture clock must be aligned. The clock
-nets that cross a lane's edge carry no wire delay in this analysis, because
-each level's parasitics end at the edge, so the lanes' figures are a few
-picoseconds early. The register files' figures rest on their typical-only
-view and are estimates. Revision B differs from A only in the trees, and
-its full table is written by ``make clock-figures-b``.
+(``make clock-figures-eco`` and ``make clock-figures-b``, on the release 1.2
+layouts of commit 92fe5c7). Each figure lies midway between the early and late
+arrival of the rising edge in functional mode, with 5% OCV, and includes the
+port's modelled ``BUFx2`` driver. The skew is the latest clock pin less the
+earliest over both levels. Every port budget (Port timing, below) counts from
+the mean arrival over the top's own registers of that clock (the last two
+columns), so that is where the ADC's launch clock and the equalizer's capture
+clock must be aligned. The clock nets that cross a lane's edge carry no wire
+delay in this analysis, because each level's parasitics end at the edge, so
+the lanes' figures are a few picoseconds early. The register files' figures
+rest on their typical-only view and are estimates. Revision B's full table is
+written by ``make clock-figures-b``.
+
+One ADC array serves either revision, so both must present the same timing
+at every lane's capture registers. Revision B's ADC trees are therefore built
+as copies of revision A's: the same cells at the same places, with every
+capture register and lane clock pin on the same net as in revision A
+(``flow/common/clock_copy.tcl``). The west column holds the same pins, lanes
+and capture registers in both revisions, so the copies arrive within a few
+picoseconds of revision A's. ``make compare-clocks`` holds each ADC clock's
+mean arrival at revision B's capture registers to revision A's within 5 ps
+at SS and FF, and fails beyond it, in CI and in ``make signoff``. The 5 ps
+are 0.4% of the ADC clock period, and well inside the margins of every ADC
+clock's paths at both revisions, which the flow's final reports give as at
+least +27 ps of hold and +158 ps of setup. The core and AXI clocks differ
+between the revisions (table), so the chip's clock tree must be balanced to
+the timing views of the revision that it places.
 
 .. list-table::
    :header-rows: 1
@@ -120,121 +136,122 @@ its full table is written by ``make clock-figures-b``.
      - 558.2 / 571.6 / 610.2
      - 599.4 / 605.7 / 616.5
      - 58.3
-     - 596.2 / 623.1
+     - 596.5 / 565.5
    * - ``core_clk``
      - FF
      - 321.1 / 333.4 / 359.0
      - 340.9 / 346.8 / 358.1
      - 37.8
-     - 345.0 / 350.0
+     - 345.1 / 323.1
    * - ``axi_clk``
      - SS
-     - 524.5 / 537.8 / 544.1
+     - 524.5 / 538.8 / 558.4
      - none
-     - 19.6
-     - 537.8 / 482.8
+     - 33.9
+     - 538.8 / 469.1
    * - ``axi_clk``
      - FF
-     - 308.7 / 312.8 / 321.3
+     - 308.9 / 313.3 / 321.3
      - none
-     - 12.6
-     - 312.8 / 288.1
+     - 12.4
+     - 313.3 / 279.8
    * - ``adc0_clk``
      - SS
      - 137.1 / 143.5 / 149.9
      - 166.0 / 166.9 / 168.6
      - 31.6
-     - 140.9 / 141.2
+     - 140.9 / 141.0
    * - ``adc0_clk``
      - FF
      - 72.1 / 77.8 / 86.7
      - 91.1 / 91.8 / 93.0
      - 20.9
-     - 73.8 / 74.0
+     - 73.8 / 73.8
    * - ``adc1_clk``
      - SS
      - 137.8 / 143.1 / 149.9
      - 166.0 / 166.9 / 168.6
      - 30.8
-     - 140.2 / 140.3
+     - 140.2 / 140.7
    * - ``adc1_clk``
      - FF
      - 72.8 / 77.7 / 86.7
      - 91.1 / 91.8 / 93.0
      - 20.2
-     - 73.5 / 73.7
+     - 73.5 / 73.8
    * - ``adc2_clk``
      - SS
      - 169.9 / 178.4 / 186.2
      - 191.9 / 192.8 / 194.6
      - 24.7
-     - 185.5 / 185.7
+     - 185.5 / 184.8
    * - ``adc2_clk``
      - FF
      - 92.7 / 94.8 / 100.0
      - 104.5 / 105.2 / 106.3
      - 13.6
-     - 94.8 / 94.8
+     - 94.8 / 94.6
    * - ``adc3_clk``
      - SS
      - 170.5 / 177.7 / 184.7
      - 192.5 / 193.4 / 195.1
      - 24.7
-     - 183.5 / 142.4
+     - 183.5 / 185.2
    * - ``adc3_clk``
      - FF
      - 93.0 / 94.6 / 100.3
      - 104.8 / 105.5 / 106.6
      - 13.6
-     - 94.1 / 75.0
+     - 94.1 / 95.0
    * - ``adc4_clk``
      - SS
      - 172.0 / 180.4 / 188.3
      - 194.0 / 194.9 / 196.6
      - 24.7
-     - 187.4 / 182.6
+     - 187.4 / 190.4
    * - ``adc4_clk``
      - FF
      - 93.8 / 96.4 / 101.1
      - 105.5 / 106.3 / 107.4
      - 13.6
-     - 96.9 / 93.5
+     - 96.9 / 98.3
    * - ``adc5_clk``
      - SS
      - 172.1 / 180.9 / 189.3
      - 194.1 / 195.0 / 196.7
      - 24.7
-     - 188.3 / 188.3
+     - 188.3 / 187.2
    * - ``adc5_clk``
      - FF
      - 93.7 / 96.5 / 101.0
      - 105.5 / 106.2 / 107.3
      - 13.6
-     - 97.2 / 97.2
+     - 97.2 / 96.8
    * - ``adc6_clk``
      - SS
      - 171.3 / 180.5 / 189.5
      - 193.3 / 194.2 / 196.0
      - 24.7
-     - 188.3 / 186.0
+     - 188.3 / 187.1
    * - ``adc6_clk``
      - FF
      - 93.4 / 95.9 / 100.7
      - 105.1 / 105.8 / 107.0
      - 13.6
-     - 96.3 / 96.2
+     - 96.3 / 96.1
    * - ``adc7_clk``
      - SS
      - 171.0 / 179.1 / 187.4
      - 193.0 / 193.9 / 195.6
      - 24.7
-     - 185.8 / 182.1
+     - 185.8 / 187.7
    * - ``adc7_clk``
      - FF
      - 93.2 / 95.1 / 100.5
      - 105.0 / 105.7 / 106.8
      - 13.6
-     - 95.0 / 93.3
+     - 95.0 / 95.9
+
 
 Resets
 ------
@@ -297,7 +314,7 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
    * - Chain
      - Clock
      - Ports
-     - Flip-flops (A / B, layouts of runs S21 and S22)
+     - Flip-flops (A / B, layouts of runs S27 and S29)
    * - 4N, 4N + 1, 4N + 2, N = 0 to 7
      - ``core_clk``
      - ``scan_in`` and ``scan_out`` of the chain's index
@@ -309,11 +326,11 @@ shift clocks as it has flip-flops (``make top-scan``, ``make top-b-scan``).
    * - 32
      - ``core_clk``
      - ``scan_in[32]``, ``scan_out[32]``
-     - 2,226 / 2,226
+     - 2,226 / 2,225
    * - 33
      - ``axi_clk``
      - ``scan_in[33]``, ``scan_out[33]``
-     - 1,733 / 1,733
+     - 1,733 / 1,741, with revision B's eight ``lock_lost`` flip-flops
 
 Lock loss bits
 --------------
@@ -342,15 +359,17 @@ Spare cells
 
 Each level carries groups of 19 RVT spare cells for metal-only changes
 (``doc/plan.rst``, Spare cells): 35 groups in each lane, 54 at the top of
-revision A and 56 at the top of revision B. Their inputs are tied low through
+revision A and 60 at the top of revision B. Their inputs are tied low through
 a tie cell of their own group and their outputs are open. None is on a scan
 chain or a clock net, and their flip-flops are neither scan flops nor timed.
-A metal-only change on release 1.1 keeps every cell, tap and fill cell where
-it is. Release 1.2 takes 98 of the top's spares at each revision for the
-``lock_lost`` bits (``runs/2026-12-27-release-1.2-eco.rst``); its eight
-flip-flops are on no scan chain, so the pattern generator must treat them as
+A metal-only change keeps every cell, tap and fill cell where it is. At
+revision A release 1.2 takes 98 of the top's spares for the ``lock_lost``
+bits (``runs/2026-12-27-release-1.2-eco.rst``). Those eight flip-flops are on
+no scan chain, so at revision A the pattern generator must treat them as
 unknown and mask ``response_data[3]`` of chain 33 where they reach it
-(``doc/plan.rst``, Scan loss in release 1.2).
+(``doc/plan.rst``, Scan loss in release 1.2). Revision B is laid out from
+release 1.2's RTL, keeps all its spares, and has the eight flip-flops on
+chain 33.
 
 Power
 -----
@@ -368,7 +387,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level from its finished layout into
-``build/views/asrc_lane/``, ``build/views/asrc/`` (revision A) and
+``build/views/asrc_lane/``, ``build/views/asrc_eco/`` (revision A) and
 ``build/views/asrc_b/`` (revision B), and ``make signoff`` ends with it. The
 files are named after the cell, which is ``asrc`` in both revisions.
 
@@ -407,6 +426,12 @@ the mean at the slow and fast corners.
 
 Sign-off status
 ---------------
+
+Release 1.2 is under way. Its record runs give SIGNOFF PASS: S26 for the
+lane, S27 for revision A (the metal-only change, ``signoff/asrc_eco.toml``)
+and S31 for revision B (laid out from release 1.2's RTL,
+``signoff/asrc_b.toml``). Its release run from a clean checkout is still to
+come.
 
 Release 1.1 is the current release. ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of commit 8300bef gave SIGNOFF PASS for the lane

@@ -415,9 +415,10 @@ one AXI-domain chain, 34 in all. Every clock gate takes ``scan_en`` on its
 test enable. Only the reset synchronizers' flip-flops are left off the
 chains.
 
-The eight ``lock_lost`` flip-flops of release 1.2 are spare flip-flops wired
-in metal after the chains were stitched, so they are on no chain (Scan loss
-in release 1.2 below).
+At revision A the eight ``lock_lost`` flip-flops of release 1.2 are spare
+flip-flops wired in metal after the chains were stitched, so they are on no
+chain (Scan loss in release 1.2 below). Revision B is laid out from release
+1.2's RTL, and its eight are on the AXI chain.
 
 At the top the chains are stitched by location after placement. Each lane's
 ADC chain leaves the lane and continues through that lane's capture
@@ -604,6 +605,15 @@ Clock trees
   register bank, balanced with ``core_clk``.
 - Each ``adcN_clk`` has a short tree in the west column beside its lane's
   clock pin, continuing into the lane.
+- One ADC array serves either revision, so revision B's ADC trees are
+  revision A's. The tree builder balances the capture registers against the
+  lane's own tree in one of two forms (the lane's pin at the root and three
+  levels to the registers, or a leaf buffer on the pin and four levels), and
+  which form a lane gets follows small differences in placement. At
+  revision B the built ADC trees are therefore replaced by copies of
+  revision A's after its tree stage, with the same cells at the same places
+  and each sink, found by name, on the same net. The routed layouts must
+  agree within 5 ps (``doc/integration.rst``, Clock insertion delay).
 
 Spare cells
 -----------
@@ -681,10 +691,10 @@ the lane, where the logic is densest.
      - 133.1 um2, 2.0% of 6,684 um2
      - 50.4 um
    * - Top, revision B
-     - 56 (46, 10)
-     - 1,064
-     - 138.0 um2
-     - 50.4 um
+     - 60 (50, 10)
+     - 1,140
+     - 147.8 um2
+     - 49.5 um
 
 The budget is 1.5% of the cell area at global placement in the lane, which
 ends at 1.4% of the routed cell area. The top's cell area grows 2.3 times from
@@ -693,8 +703,8 @@ trees), so its budget is 3.3% at global placement. Its registers need more
 groups than that for the reach, so the spares end at 2.0% of the top's routed
 cell area. The lane's outline is unchanged: the 54% starting utilization
 holds for the logic (52.2% placed), and the spares add 0.7 points (52.9%).
-The figures are from the layouts of the release 1.1 runs (S20 to S22 in
-``runs/runs.rst``).
+The figures are from the layouts of the release 1.1 runs (S20 and S21 in
+``runs/runs.rst``), and for revision B from release 1.2's layout (run B3).
 
 ``make lane-spares``, ``top-spares`` and ``top-b-spares`` check each routed
 level against the record that placed its spares (``spares.txt`` in the flow's
@@ -707,8 +717,8 @@ masters, places and orientations, fill included.
 Metal-only changes
 ------------------
 
-A change after the base masks are frozen is made on the routed top of each
-revision as the layout flow left it, in these steps:
+A change after the base masks are frozen is made on the routed top as the
+layout flow left it, in these steps:
 
 - The base is release 1.1's routed top, rebuilt by make from the frozen RTL
   and flow. Its GDS must equal release 1.1's, byte for byte, before the
@@ -750,14 +760,14 @@ added to make a change fit.
 Scan loss in release 1.2
 ------------------------
 
-The eight ``lock_lost`` flip-flops are spare flip-flops wired after the
-chains were stitched, so shift can neither load nor read them, and no
-pattern tests the gates of the change. Their values are unknown in every
+At revision A the eight ``lock_lost`` flip-flops are spare flip-flops wired
+after the chains were stitched, so shift can neither load nor read them, and
+no pattern tests the gates of the change. Their values are unknown in every
 capture and reach ``response_data[3]`` of the AXI chain through the read
 mux, so the pattern generator must treat them as unknown sources and mask
 ``response_data[3]`` in patterns that decode a ``LANE_STATUS`` read. After
 scan test the bits hold arbitrary values until ``axi_rst_n`` is asserted.
-The chains themselves do not change.
+The chains themselves do not change. Revision B has no such loss.
 
 Partition budgets
 -----------------
@@ -888,11 +898,13 @@ loss). The lane does not change, and the top's change stays inside the
 register bank and its read path: eight flip-flops, the set and clear logic,
 and one more leg of bit 3 of the read mux.
 
-Because the base layers of release 1.1 are frozen, the change is made in the
-metal layers alone, on the spare cells (Spare cells below). The frozen RTL,
-bench and flow stay as they are, so that make rebuilds release 1.1's routed
-database. ``eco/`` holds the change to the RTL and the bench as a patch that
-make applies to a copy, and the layout script that maps the change onto spare
-cells of that database. The copy's RTL is synthesized only to prove the
-changed layout equal to it.
+At revision A the base layers of release 1.1 are frozen, so the change is
+made in the metal layers alone, on the spare cells (Spare cells below). The
+frozen RTL, bench and flow stay as they are, so that make rebuilds release
+1.1's routed database. ``eco/`` holds the change to the RTL and the bench as
+a patch that make applies to a copy, and the layout script that maps the
+change onto spare cells of that database. Revision B's ADC clock trees had to
+be built to revision A's arrival (Clock trees above), which changes its base
+layers, so revision B is laid out again from the copy's RTL. That netlist
+also proves revision A's changed layout equal to the RTL.
 
