@@ -461,3 +461,57 @@ files have a typical-only view: they are estimates.
      - 0 deck markers
      - 80.3%, drop 1.06%
      - ``2026-12-27-release-1.2-eco.rst``
+   * - B2
+     - top B
+     - routed, release 1.2's netlist with the stock trees (not kept)
+     - +75.8 (flow)
+     - 0
+     - +15.3 (flow)
+     - 5 tracks on 5 gcell edges
+     - 0 router violations; adc1_clk 42.3 ps later than A at SS
+     - 80%
+     - ``2026-12-27-revision-b-adc-trees.rst``
+   * - B3
+     - top B
+     - routed, release 1.2's netlist with revision A's ADC trees (GDS
+       ``a1518757``)
+     - +65.6 (flow)
+     - 0
+     - +14.4 (flow)
+     - 4 tracks on 4 gcell edges
+     - 0 router violations; ADC clocks within 3.0 ps of A
+     - 80%
+     - ``2026-12-27-revision-b-adc-trees.rst``
+   * - S29
+     - top B
+     - release 1.2's layout of run B3 (GDS ``a1518757``), commit 92fe5c7,
+       sign-off whole with ``--record``: SIGNOFF FAIL, only ``levels``, since
+       no run of the lane's own had judged the lane's GDS in this build
+     - +62.5
+     - 0
+     - +14.8
+     - 0
+     - 0 deck markers
+     - 80.2%, drop 0.91% without the lanes' power
+     - ``2026-12-27-revision-b-adc-trees.rst``
+   * - S30
+     - lane
+     - sign-off whole of the lane (GDS ``f311d562``, unchanged), without
+       ``--record``: SIGNOFF PASS, every figure equal to S26's record
+     - +6.0
+     - 0
+     - +8.4
+     - 0
+     - 0 deck markers
+     - 54.9%, drop 0.62%
+     - ``2026-12-27-revision-b-adc-trees.rst``
+   * - S31
+     - top B
+     - as S29, after S30: SIGNOFF PASS
+     - +62.5
+     - 0
+     - +14.8
+     - 0
+     - 0 deck markers
+     - 80.2%, drop 1.06%
+     - ``2026-12-27-revision-b-adc-trees.rst``

@@ -14,19 +14,19 @@ asrc,synth_cells,15312
 asrc,timed_endpoints,31280
 asrc,wire_length_um,615932
 asrc_b,bench_lane_msps,26562.6
-asrc_b,cell_area_um2,6812.29
+asrc_b,cell_area_um2,6720.58
 asrc_b,core_area_um2,134148
 asrc_b,die_area_um2,134148
 asrc_b,excepted_endpoints,216
 asrc_b,exceptions,8
-asrc_b,hold_slack_ns,0.025383
+asrc_b,hold_slack_ns,0.014815
 asrc_b,max_delays_ns,0.74074
 asrc_b,period_ns,0.74074
-asrc_b,power_mw,520.352
-asrc_b,setup_slack_ns,0.039036
-asrc_b,synth_cells,15312
-asrc_b,timed_endpoints,31280
-asrc_b,wire_length_um,613483
+asrc_b,power_mw,520.153
+asrc_b,setup_slack_ns,0.062486
+asrc_b,synth_cells,15375
+asrc_b,timed_endpoints,31312
+asrc_b,wire_length_um,605943
 asrc_b_eco,bench_lane_msps,26562.6
 asrc_b_eco,cell_area_um2,6812.29
 asrc_b_eco,core_area_um2,134148
