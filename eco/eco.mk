@@ -89,6 +89,10 @@ endef
 TOP_ECO = $(BUILD)/asrc_eco
 TOP_B_ECO = $(BUILD)/asrc_b_eco
 $(eval $(call ECO_RULES,top,$(TOP_WORK),$(TOP_RESULTS),$(TOP_ECO),$(BASE_GDS_SHA256_A),$(TOP_FLOW)))
+# The rules of revision B are those of the metal-only change at revision B,
+# which neither make signoff nor CI builds any more, since revision B is laid
+# out from release 1.2's RTL. They run at commit 8262958; here their base check
+# refuses revision B's layout, which is no longer release 1.1's.
 # At revision B a NOR2 that stood in for a pair's reset inverter drove the
 # pair at 0.43 ns of slew at the slow corner, over the 0.32 ns limit, and the
 # read gate's NOR2 sat 115 um from the gate that it drives (0.35 ns), beside a

@@ -66,7 +66,10 @@ def = "build/asrc_b_eco/final.def"
 gds = "build/asrc_b_eco/final.gds"
 
 # RELEASE 1.1 BASE
-# Release 1.2 is made in metal on release 1.1's routed top of revision B, so
+# This configuration signs off the metal-only change at revision B, which is
+# no longer built: revision B is laid out from release 1.2's RTL
+# (asrc_b.toml). It runs at commit 8262958. There the change is made in metal
+# on release 1.1's routed top of revision B, so
 # every cell, its place and the fill stay as they were, and so do the pins
 # and the outline. Sign-off takes one frozen table, so the base layers bind
 # here. Revision B's ports, pins and their order against revision A are held
