@@ -277,8 +277,21 @@ CI (``make check``) on a clean checkout of commit 92fe5c7 passed 51 of 51
 steps in 54 minutes, beside S29, and rebuilt revision B's GDS byte for byte
 (``a1518757``) with eight threads where this build used seven.
 
+Deck draws
+----------
+
+Two further draws of the deck on the same GDS, ``signoff run
+signoff/asrc_b.toml --only drc --seed N`` for N = 1 and 2, passed like S31's
+(279 windows each, no marker in a judged rule). ``scripts/deck_windows.py``
+over the three runs::
+
+  476 of 1392 windows checked over 3 runs
+
 Not run or not checked
 ----------------------
 
-- The deck's draws of revision B's new layout beyond sign-off's default one.
+- 916 of revision B's 1,392 windows, which no draw reached.
 - The release run from a clean checkout.
+- Revision A and the lane were not signed off again, since neither layout
+  changed (S27 and S26 judged the same GDS); S30 ran the lane whole for the
+  levels check of S31.
