@@ -217,7 +217,9 @@ patched copy of the RTL.
        30 um, and restores the reach there.
      - The change took 98 spares in 8 groups at each revision, up to 97 um
        from the bank's status registers, recorded in
-       ``runs/2026-12-27-release-1.2-eco.rst``. The first mappings broke the
+       ``runs/2026-12-27-release-1.2-eco.rst``. Revision B's metal-only
+       change now runs only at commit 8262958, since revision B is laid out
+       from release 1.2's RTL. The first mappings broke the
        slew limit on up to 35 pins; only lanes written in pairs to fit one
        group, and inverters as taps, brought every net under it. The
        furthest register from a free spare flip-flop stays 50.4 um, because
@@ -236,8 +238,8 @@ patched copy of the RTL.
        used ones to be off their tie with each flip-flop on an ``axi_clk``
        leaf, and prints the reach over the free flip-flops as a figure.
        Flat timing and the clock figures exempt only unused spares.
-     - Done as proposed: ``make top-eco-spares`` and ``top-b-eco-spares``
-       read the change's edits (``check_spares.py --used``), and fail on a
+     - Done as proposed: ``make top-eco-spares`` and, at commit 8262958,
+       ``top-b-eco-spares`` read the change's edits (``check_spares.py --used``), and fail on a
        layout wired other than its edits. Flat timing and the clock figures
        exempt only spare flip-flops whose clock is still on a tie net.
        ``make top-eco-equiv`` also proves the changed tops equal to the
@@ -283,9 +285,11 @@ patched copy of the RTL.
        as unknown sources and mask ``response_data[3]`` where they reach it,
        and requires an AXI reset after scan test before the bits are read.
      - The section is in ``doc/plan.rst`` (Scan loss in release 1.2).
-       ``make top-eco-scan`` and ``top-b-eco-scan`` shift all 34 chains of
-       the changed tops. No fault count was run: every fault on the change's
-       79 cells and 243 wired pins is counted as untested.
+       ``make top-eco-scan`` shifts all 34 chains of the changed top of
+       revision A (``top-b-eco-scan`` did so at revision B at commit
+       8262958). No fault count was run: every fault on the change's 79
+       cells and 243 wired pins is counted as untested. Revision B, laid out
+       from release 1.2's RTL, has the eight flip-flops on the AXI chain.
    * - L7
      - The plan joins each new flip-flop's clock to the leaf that clocks the
        same lane's status copy, so that it shares the copy's clock arrival.
@@ -303,8 +307,9 @@ patched copy of the RTL.
        top-eco-timing`` gives the leaves' load and slew before and after.
      - The whole sign-off of each changed layout, its timing and clock
        checks included, gave SIGNOFF PASS. S27 at revision A has setup slack
-       +43.4 ps and hold slack +23.0 ps, and S28 at revision B +18.5 ps and
-       +24.2 ps (``runs/runs.rst``). ``make top-eco-timing`` gives the most
+       +43.4 ps and hold slack +23.0 ps, and S28 at revision B (commit
+       8262958) +18.5 ps and +24.2 ps (``runs/runs.rst``). Revision B's new
+       layout has no such leaves; S31 signs it off. ``make top-eco-timing`` gives the most
        grown leaf at A as 14.4 to 25.0 fF, with its worst sink slew 34.0 to
        60.7 ps at SS (``runs/2026-12-27-release-1.2-eco.rst``).
 
